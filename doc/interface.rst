@@ -1,0 +1,517 @@
+Demodulator interface
+=====================
+
+This is what the demodulator ``demod`` shows at its ports and registers. It
+is written so that a testbench and a reference model can be built from it
+alone. The architecture behind it is in the demodulator plan.
+
+Sizes and names
+---------------
+
+``BINS`` is the number of bins a receiver has, 24 to 30. Bins 0 to 15 are the
+drive bins (one per drive tone), bins 16 to 19 the stylus bins and bins 20 to
+``BINS``-1 the listen bins. A window is 1 to 8 blocks, a block is 32 sample
+vectors, and a vector holds one sample of each of the 16 receivers. A frame is
+1 to 16 windows.
+
+``P`` = ceil(``BINS``/2) is the number of result beats a receiver has in each
+window, so a window closes into 16 × ``P`` beats.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Engine clock, 144 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Reset of the ``clk`` domain, asserted low, asynchronous assertion
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 48 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - Reset of the ``pclk`` domain, asserted low, asynchronous assertion
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - A sample beat is on ``smp_data``
+   * - ``smp_frame``
+     - in
+     - 1
+     - ``clk``
+     - Frame strobe, taken only with ``smp_valid``
+   * - ``smp_data``
+     - in
+     - 40
+     - ``clk``
+     - Four 10-bit two's complement samples
+   * - ``hop_valid``
+     - out
+     - 1
+     - ``clk``
+     - One cycle for each tone exchange
+   * - ``hop_tone``
+     - out
+     - 4
+     - ``clk``
+     - Drive tone that moves
+   * - ``hop_freq``
+     - out
+     - 10
+     - ``clk``
+     - Its new frequency code
+   * - ``res_tdata``
+     - out
+     - 64
+     - ``clk``
+     - Two complex results
+   * - ``res_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - AXI4-Stream valid
+   * - ``res_tlast``
+     - out
+     - 1
+     - ``clk``
+     - Last beat of a window
+   * - ``res_tready``
+     - in
+     - 1
+     - ``clk``
+     - AXI4-Stream ready
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 13
+     - ``pclk``
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - Read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - Transfer completes
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - Transfer refused or cut short
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional use
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+Every output is driven to 0 while it carries nothing: ``hop_tone`` and
+``hop_freq`` while ``hop_valid`` is low, ``res_tdata`` and ``res_tlast`` while
+``res_tvalid`` is low, and ``apb_prdata`` and ``apb_pslverr`` except in the
+cycle in which ``apb_pready`` completes a transfer. During a reset of the
+``clk`` domain, ``hop_valid`` and ``res_tvalid`` are low. During a reset of the
+``pclk`` domain, ``apb_pready`` is low.
+
+Sample bus
+----------
+
+A beat is taken in every ``clk`` cycle in which ``smp_valid`` is high. Beat
+``k`` of a vector (``k`` = 0 to 3) carries receivers ``4k`` to ``4k+3``, with
+receiver ``4k+i`` in ``smp_data[10i+9:10i]``. Beats may come back to back or
+with gaps. The four beats of a vector come in order.
+
+A frame starts with a beat that has ``smp_frame`` high, when ``CTRL.ENABLE`` is
+1 and no frame is collecting samples. That beat is beat 0 of vector 0 of the
+frame. The frame then collects the next windows × blocks × 32 × 4 beats, the
+first one included, and stops collecting after the last of them.
+
+* A beat that comes while no frame is collecting, and does not start one, is
+  ignored.
+* A beat with ``smp_frame`` high while a frame is collecting is stored as an
+  ordinary beat of that frame, and sets ``STATUS.STROBE_IN_FRAME``.
+* A new frame may start in the cycle after the last beat of the previous one,
+  while the previous frame is still being processed.
+* Clearing ``CTRL.ENABLE`` during a frame does not stop that frame.
+
+The source must send at most one vector in every 144 cycles on average, and
+must not run more than one block ahead of the engine. If a block starts
+arriving while the block before the previous one is still being processed,
+``STATUS.SAMPLE_OVERRUN`` is set and the results of that frame are not
+defined.
+
+Demodulation
+------------
+
+Each frame uses the frequency table that was current when its first beat was
+taken (see Tone hopping). Let ``F[b]`` be bin ``b``'s 10-bit frequency code in
+that table, and ``n`` the vector's index in the frame, counted from 0 at the
+strobe. The phase of bin ``b`` at vector ``n`` is
+
+    ``phase = (F[b] × n) mod 1024``
+
+The schedule names, for each slot ``s`` below ``CONFIG.SLOTS``, up to four bins,
+one on each lane ``l`` (0 to 3). A bin is *scheduled* if a valid lane of one of
+those slots names it. For every sample ``x`` (receiver ``r``, vector ``n``) and
+every valid lane ``l`` of every slot, with bin ``b`` on that lane, the lane
+forms one product pair. It reads word ``a = phase[7:0]`` of its own tone table
+``TT[l]``, takes ``c = word[9:0]`` and ``s = word[25:16]`` as 10-bit two's
+complement numbers, and rotates them by quadrant ``q = phase[9:8]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``q``
+     - cosine
+     - sine
+   * - 0
+     - ``c``
+     - ``s``
+   * - 1
+     - ``-s``
+     - ``c``
+   * - 2
+     - ``-c``
+     - ``-s``
+   * - 3
+     - ``s``
+     - ``-c``
+
+Negation is in 10-bit two's complement, so -(-512) stays -512. Tables should
+hold values within ±511. The products ``x × cosine`` and ``x × sine`` are
+20-bit signed numbers, added to bin ``b``'s 28-bit accumulators ``I`` and ``Q``
+modulo 2^28. A bin named in several slots gets every product. A bin that is not
+scheduled keeps 0.
+
+Accumulators start at 0 at the first vector of each window and collect every
+vector of the window.
+
+Window close
+------------
+
+When a window's last block has been processed, each receiver's bins are
+closed in order. With ``v`` a 28-bit accumulator and ``h = CONFIG.SHIFT``
+(0 to 12):
+
+1. Round: ``u = v`` if ``h`` = 0, else ``u = floor((v + 2^(h-1)) / 2^h)``,
+   computed without overflow.
+2. Baseline: for a drive bin (``b`` < 16), ``u = u - B``, where ``B`` is the
+   16-bit signed ``I`` or ``Q`` half of baseline word ``BL[16r + b]``. Other bins
+   have no baseline.
+3. Saturate ``u`` to -32768 … 32767.
+
+The results leave on the stream as 16 × ``P`` beats per window: receiver 0
+first, and within a receiver beat ``k`` carries bins ``2k`` and ``2k+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``res_tdata`` bits
+     - Content
+   * - 15:0
+     - ``I`` of bin ``2k``
+   * - 31:16
+     - ``Q`` of bin ``2k``
+   * - 47:32
+     - ``I`` of bin ``2k+1``, or 0 if ``2k+1`` ≥ ``BINS``
+   * - 63:48
+     - ``Q`` of bin ``2k+1``, or 0 if ``2k+1`` ≥ ``BINS``
+
+``res_tlast`` is high on the window's last beat (receiver 15, beat ``P``-1).
+A baseline word written while a frame runs is used by every close that reads
+it after the write has completed; for a close of the same word at about the
+same time, the order is free.
+
+Result stream and overflow
+--------------------------
+
+The stream never stalls the engine. A result FIFO holds 16 beats and one more
+entry that only a window's last beat may take.
+
+* A beat other than a window's last is dropped when 16 beats are waiting. From
+  the first dropped beat on, the rest of that window is dropped, except its
+  last beat, which is still sent with ``res_tlast`` high (it may take the extra
+  entry). The consumer sees a short packet.
+* If the extra entry is still taken when a window's first beat arrives, the
+  whole window is dropped, its last beat included.
+* Each dropped beat adds one to ``DROPS.BEATS``, each window dropped whole adds
+  one to ``DROPS.WINDOWS``, and the first drop sets ``STATUS.RESULT_OVERFLOW``.
+
+Packet boundaries therefore always mark whole windows, and a packet shorter
+than 16 × ``P`` beats is a damaged window.
+
+A receiver's ``P`` beats are produced in a burst of about ``2P`` cycles, and
+bursts start at least 32 × ``CONFIG.SLOTS`` cycles apart. No beat is dropped
+while ``res_tready`` is high in at least ``P`` of every 32 × ``CONFIG.SLOTS``
+consecutive cycles. At 28 bins and 7 slots, ``res_tready`` may so stay low for
+up to 210 cycles at a time.
+
+Tone hopping
+------------
+
+The block keeps the *next* frequency table, which the ``FREQ`` registers read
+and write. A frame takes a copy of it when its first beat is taken.
+
+During a frame, every result of a drive bin (0 to 15) and of a listen bin (20
+and up) adds its magnitude ``max(|I|, |Q|) + floor(min(|I|, |Q|) / 2)`` to that
+bin's 32-bit sum, which saturates at 2^32-1. The sums start at 0 with each
+frame and add every receiver and every window of it.
+
+When the frame's last window has closed, the hop step takes the drive tones
+``t`` = 0 to 15 in order. Tone ``t`` is *tested* if bin ``t`` is scheduled, its
+sum exceeds ``THRESH[t]`` (unsigned), and it is not exempt. A tested tone takes
+the eligible listen bin ``j`` with the smallest sum (the lowest ``j`` on a tie):
+
+* it sends one beat on ``hop_valid`` with ``hop_tone = t`` and ``hop_freq`` =
+  the next table's ``FREQ[j]``;
+* it exchanges ``FREQ[t]`` and ``FREQ[j]`` in the next table;
+* it sets ``STALE[t]``, because the tone's baselines were measured at its old
+  frequency.
+
+If no listen bin is eligible, the tone keeps its frequency and sets
+``BLOCKED[t]`` and ``STATUS.HOP_BLOCKED``. Exemption and eligibility follow
+the exchanges:
+
+* An exchange is *waiting* from its ``hop_valid`` beat until the next frame
+  starts; that frame is the first to use it, and the exchange is then *active
+  from* that frame. A beat in the same cycle as a frame's first beat waits for
+  the next frame.
+* In the hop step of frame ``G``, tone ``t`` is exempt if an exchange of bin
+  ``t`` is waiting, or is active from frame ``G`` or a later frame. So a tone is
+  not tested again until a whole frame has measured it at its new frequency.
+* Listen bin ``j`` is eligible if it is scheduled and no exchange of it is
+  waiting or active from a frame after ``G``. A listen bin chosen in this hop
+  step is waiting, so it is not chosen twice.
+
+The drive sequencer applies each beat at the first frame strobe after the beat,
+as the block does. ``FRAMES`` counts frames whose hop step has ended. Thresholds
+must lie above the largest sum that a touch can give.
+
+Frame activity
+--------------
+
+A frame *runs* from its first beat until its hop step has ended, and
+``STATUS.FRAME_ACTIVE`` reads 1 meanwhile. With back-to-back frames the block
+runs without a break.
+
+APB
+---
+
+APB3 transfers take wait states while they cross into ``clk``. A transfer
+completes with ``apb_pslverr`` high, and has no effect, when it is refused:
+
+* the address is not in the register map below, or a ``FREQ`` index is not
+  below ``BINS``;
+* a write to ``CONFIG``, ``SCHED``, ``FREQ`` or a tone table, or a read of a
+  tone table, while a frame runs;
+* a ``SCHED`` write whose valid lanes name one bin twice, or a bin not below
+  ``BINS``;
+* a ``CONFIG`` write with ``SHIFT`` above 12;
+* the ``clk`` domain is in reset.
+
+A transfer that a ``clk`` reset cuts short completes with ``apb_pslverr`` and
+may or may not have taken effect, so the firmware repeats it. Reads of fields
+that are not listed return 0.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - rw
+     - 0
+     - 0: ``ENABLE``, frames may start
+   * - 0x004
+     - ``CONFIG``
+     - rw, not while a frame runs
+     - 0
+     - 2:0 ``BLOCKS`` (window length - 1), 7:4 ``WINDOWS`` (frame length - 1),
+       11:8 ``SHIFT``, 18:16 ``SLOTS`` (schedule length - 1)
+   * - 0x008
+     - ``STATUS``
+     - r, write 1 to clear
+     - 0
+     - 0: ``FRAME_ACTIVE`` (read only), 1: ``RESULT_OVERFLOW``,
+       2: ``HOP_BLOCKED``, 3: ``STROBE_IN_FRAME``, 4: ``SAMPLE_OVERRUN``
+   * - 0x00C
+     - ``DROPS``
+     - r, any write clears
+     - 0
+     - 15:0 ``BEATS``, 31:16 ``WINDOWS``, each saturating
+   * - 0x010
+     - ``STALE``
+     - r, write 1 to clear
+     - 0
+     - 15:0, one bit per drive tone
+   * - 0x014
+     - ``BLOCKED``
+     - r, write 1 to clear
+     - 0
+     - 15:0, one bit per drive tone
+   * - 0x018
+     - ``FRAMES``
+     - r
+     - 0
+     - 15:0, frames ended, wrapping
+   * - 0x01C
+     - ``INFO``
+     - r
+     - ``BINS``
+     - 4:0 ``BINS``
+   * - 0x040 + 4t
+     - ``THRESH[t]``, t = 0 to 15
+     - rw
+     - 0xFFFFFFFF
+     - 31:0 hop threshold of drive tone ``t``
+   * - 0x080 + 4s
+     - ``SCHED[s]``, s = 0 to 7
+     - rw, not while a frame runs
+     - 0
+     - lane ``l`` in byte ``l``: bits 8l+4:8l bin, bit 8l+7 valid
+   * - 0x100 + 4b
+     - ``FREQ[b]``, b below ``BINS``
+     - rw, not while a frame runs
+     - 0
+     - 9:0 frequency code in the next table
+   * - 0x800 + 4i
+     - ``BL[i]``, i = 16r + b
+     - rw
+     - not reset
+     - 15:0 ``I``, 31:16 ``Q`` baseline of receiver ``r``, drive bin ``b``
+   * - 0x1000 + 0x400l + 4a
+     - ``TT[l][a]``, l = 0 to 3, a = 0 to 255
+     - rw, not while a frame runs
+     - not reset
+     - 9:0 cosine, 25:16 sine of phase ``a``; all 32 bits are stored
+
+A write of 1 to a status bit in the same cycle as the event that sets it leaves
+it set. A ``DROPS`` clear in the cycle of a drop leaves the count at 1.
+``SCHED`` and ``CONFIG`` fields that are not listed read 0 and are not stored;
+``SCHED`` keeps the bin fields of invalid lanes.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Sample buffer write and engine read in one cycle
+     - The write goes first; the engine reads ahead, so no sample is lost and
+       results do not change.
+   * - Two lanes of a slot on one bin
+     - Cannot happen: such a ``SCHED`` write is refused.
+   * - Fill, spill and accumulate of one bin
+     - The engine orders them: the last accumulate of a receiver, then the
+       spill, then the fill for the next receiver, then its first accumulate.
+       Nothing shows at the ports.
+   * - One bin in two slots
+     - Both products are added.
+   * - APB and engine on a tone table
+     - Tone tables are only accessed by APB while no frame runs.
+   * - APB and engine on the baseline memory
+     - The engine goes first; the APB access waits for a free cycle. See Window
+       close for the outcome.
+   * - APB and the hop step on the frequency table
+     - ``FREQ`` writes are refused while a frame runs, hop step included; a read
+       returns the next table as it stands.
+   * - A ``CONFIG``, ``SCHED``, ``FREQ`` or tone table write and a frame's first
+       beat at about the same time
+     - The order is free: the write is refused, or it takes effect and the
+       frame uses it.
+   * - A ``THRESH`` write during a hop step
+     - The order is free for that tone.
+   * - A full result FIFO
+     - See Result stream and overflow.
+   * - A frame strobe during a frame
+     - Ignored as a strobe; see Sample bus.
+   * - Beats with no frame running
+     - Ignored.
+   * - A ``hop_valid`` beat and a frame's first beat in one cycle
+     - The exchange waits for the next frame.
+
+Resets
+------
+
+Each domain has its own reset. A reset of one domain alone does the following.
+
+``rst_n`` alone, in mid-traffic
+  The engine, the result FIFO, the hop state and every register return to
+  their reset values, and a frame in progress is dropped. A packet in progress
+  on the stream is not closed. The tone tables and baselines keep their
+  contents. While ``rst_n`` is low, and until the ``pclk`` side has seen the
+  reset end, every APB transfer completes with ``apb_pslverr`` and has no
+  effect. A transfer that the reset cuts short completes with ``apb_pslverr``
+  and may or may not have taken effect.
+
+``presetn`` alone, in mid-traffic
+  A running frame, the stream and the hop step are not disturbed. A transfer
+  whose request the ``clk`` side had already seen completes there once; its
+  response is lost. After ``presetn`` rises, ``apb_pready`` stays low until the
+  ``clk`` side has finished that request.
+
+First access after a reset
+  After either reset ends, the first transfer completes normally (or, after
+  ``rst_n``, with ``apb_pslverr`` and no effect, if it comes before the ``pclk``
+  side has seen the reset end). It is never lost, never answered with the
+  response of an older transfer, and never takes effect without an OKAY
+  response unless it is cut short by a new reset.
+
+Test mode
+---------
+
+``scan_mode`` high opens every clock gate, bypasses the reset synchronizers and
+holds the memories disabled. ``scan_en`` high shifts the eight scan chains from
+``scan_in`` to ``scan_out``. Both are 0 in functional use.
