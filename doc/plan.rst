@@ -1,0 +1,270 @@
+Demodulator plan
+================
+
+``demod`` is the only demodulator of a touch and active-stylus controller. It
+takes the 16 receive ADCs of a 16 × 16-electrode panel at 1 MS/s, correlates
+every receiver against up to ``BINS`` tones with four complex multiply lanes,
+closes windows into 16-bit complex results on a 64-bit AXI4-Stream, and moves
+noisy drive tones to quiet listen frequencies between frames. It is one flat
+block on IHP SG13G2, clocked at 144 MHz (``clk``) with an APB3 port on its own
+48 MHz clock (``pclk``). This document is the specification of the block's
+architecture, floorplan and clocking. What the ports and registers do is in the
+Demodulator interface document, which a testbench can be written from alone.
+
+Numbers
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - From
+   * - Engine clock
+     - 144 MHz, 6.944 ns
+     - 144 cycles a vector at 1 MS/s
+   * - APB clock
+     - 48 MHz, 20.833 ns
+     - asynchronous to ``clk``
+   * - Bins per receiver (``BINS``)
+     - 28 (24 to 30 accepted)
+     - 16 drive, 4 stylus, ``BINS``-20 listen
+   * - Slots a sample
+     - ceil(``BINS``/4), at most 8
+     - four lanes a slot
+   * - Block
+     - 32 vectors, 4,608 cycles
+     - ping-pong half of the sample buffer
+   * - Accumulator
+     - 28 bits
+     - 256 samples × 2^18 product, with 2 bits spare
+   * - Result
+     - 16 bits, shift 0 to 12, round half up
+     -
+   * - Hop sums
+     - 32 bits, saturating
+     - 16 receivers × 16 windows × 49,152 < 2^32
+
+The accumulator width follows from the largest window. A product of two
+10-bit signed numbers lies within ±2^18, and a window holds at most 256 samples,
+so a bin named once in the schedule needs 27 bits. The 28th bit allows a bin to
+be named in two slots.
+
+Data flow
+---------
+
+Samples arrive as four 10-bit samples a beat, four beats a vector. They are
+registered at the pins, staged twice and written into the sample buffer (SB),
+one 256 × 64 SRAM holding two blocks of 32 vectors, one beat a word. While one
+block fills, the engine processes the other.
+
+The engine works receiver by receiver. For receiver ``r`` it first fills the
+register file with the receiver's running sums, then passes every sample of the
+block through the schedule's slots, four lanes a cycle, and finally spills the
+sums. Each lane computes its bin's phase, reads its own tone table (TT0 to TT3,
+256 × 32 each, one quarter-wave of cosine and sine), rotates by quadrant and
+multiplies the sample by the cosine and sine. The products are added into the
+bin's 28-bit ``I`` and ``Q`` in the accumulator register file.
+
+The register file holds one receiver's bins. Two 256 × 64 banks (BANK0 for even
+bins, BANK1 for odd bins, one bin a word at address ``{r, b[4:1]}``) keep every
+receiver's sums between blocks of a window. In a window's first block the fill
+writes zeros and the banks are not read. In its last block the spill goes to the
+window close instead of the banks.
+
+The window close rounds, subtracts the baseline from the baseline memory BL
+(256 × 32, one complex 16-bit word a receiver and drive tone), saturates, packs
+two bins a beat and hands the beats to the result FIFO. It also hands every
+closed bin to the hop monitor, which keeps the frame's magnitude sums and runs
+the hop step at the frame's end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``sample_in``
+     - pin registers on their own clock gate, two staging registers, beat,
+       vector, block and frame counting, frame table copy at the strobe
+   * - ``sample_buffer``
+     - SB, write first, prefetched engine reads
+   * - ``engine_ctrl``
+     - block queue, receiver passes, slot issue, fill and spill sequencing,
+       engine frequency table
+   * - ``tone_lane`` × 4
+     - phase, tone table read, quadrant, two 10 × 10 multiplies
+   * - ``acc_regfile``
+     - ``BINS`` × (28-bit ``I``, 28-bit ``Q``), four accumulate, two fill and
+       two spill ports
+   * - ``bank_ctrl``
+     - BANK0 and BANK1
+   * - ``window_close``
+     - round, baseline, saturate, pack, BL
+   * - ``result_out``
+     - result FIFO with window-aware dropping, AXI4-Stream master
+   * - ``hop_monitor``
+     - magnitude sums, hop step, tone-update register
+   * - ``apb_slave``, ``apb_cdc``, ``csr``
+     - APB3 on ``pclk``, request and acknowledge crossing, registers on ``clk``
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper
+(``sram_256x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``,
+``reset_sync``).
+
+Pipeline
+--------
+
+The SRAMs' clock-to-output is about 5.15 ns at the slow corner, 5.4 ns with 5%
+OCV, against 6.74 ns of period after setup uncertainty. Every SRAM output is
+therefore captured by flip-flops at its pins, with no logic in between, and
+every SRAM input comes from flip-flops at its pins. A read takes two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - E0
+     - issue: slot, four bins, sample, vector index ``n``
+   * - E1
+     - phase = (``F[b]`` × ``n``) mod 1024
+   * - E2
+     - tone table address at the macro
+   * - E3
+     - tone table read, captured at its pins
+   * - E4
+     - quadrant rotation, two 10 × 10 multiplies, registered under the lane
+   * - E5
+     - transport to registers beside the register file
+   * - E6
+     - accumulate: read the bin, add, write back, in one cycle
+
+The accumulate stage is the block's hardest path: a ``BINS``:1 read
+multiplexer, a 28-bit add and the write select of six write ports, about 5.9 ns
+estimated against 6.74 ns. Because the read, add and write-back finish in one
+cycle, a bin hit on consecutive cycles needs no bypass. The register file is
+bit-sliced so that each read multiplexer stays inside its slice and only the
+carry chains cross.
+
+Lane 3's products travel up to 1.5 mm from under TT3 to the register file. The
+transport stage E5 gives that wire a cycle of its own.
+
+Swap timeline
+-------------
+
+Each register-file entry carries a tag that says which receiver pass it holds.
+A slot issues only when every valid lane's bin holds the current pass. Between
+passes the swap runs pair by pair (bins ``2k`` and ``2k+1``, one in each bank):
+
+1. A pair is spilled once the last slot that names either of its bins has
+   accumulated in the receiver's last sample. Each bin's last slot is computed
+   from the schedule when a frame starts.
+2. The spill reads the pair through the two spill ports and writes it into
+   the banks at the old receiver's address, or sends it to the window close
+   at one bin a cycle.
+3. The fill reads the pair for the next receiver (or writes zeros in a
+   window's first block) through the two fill ports and sets the tags.
+
+With the bins in ascending order across the slots, a pair is spilled about two
+cycles after the previous one, so slot ``s`` of the next receiver's first
+sample waits about ``4s`` cycles for its bins. At 30 bins and 8 slots the last
+slot lands about 28 cycles after the first, which gives about 284 cycles a
+receiver against the 288 available (4,608 / 16). At 28 bins and 7 slots a
+receiver takes about 250 cycles. The bench figure ``vector_cycles`` (cycles from
+a window's last sample beat to its ``res_tlast``, divided by 32) must stay at
+or below 144.
+
+Clocks
+------
+
+``clk`` carries one clock gate near the root for the whole engine. It is open
+while a frame collects or is processed, while blocks or result beats wait, while
+a hop beat is pending, and while an APB request is pending (synchronized, held
+until its acknowledge), so that register and table writes made in idle get a
+clock. Its enable comes straight from a flip-flop placed beside it, because a
+gate that high in the tree loses the tree's insertion delay from its enable's
+cycle.
+
+The sample-bus pin registers sit on the free clock behind their own gate,
+enabled by ``smp_valid``. Each beat passes two staging registers before the
+sample buffer write, so the engine gate is open before the first beat of a
+frame needs it, and no beat is lost on leaving idle.
+
+Below the root gate, register groups with an enable (register-file bins, lane
+pipelines, register groups, FIFO entries, sums) have their own gates. The SRAMs
+are disabled when not accessed. In idle, with ``pclk`` running and no APB
+traffic, only the clock root, the pin registers' gates, the crossing's
+synchronizers and the reset synchronizers toggle in ``clk``. The sheet's idle
+limit is 15% of full-load standard-cell power, clock tree included.
+
+Resets and crossings
+--------------------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+synchronizer in their own domain. APB transfers cross by a four-phase request
+and acknowledge with held address, data and direction. The ``clk`` side
+captures the transfer when its synchronized request rises. The ``clk``
+domain's reset state crosses into ``pclk`` by a synchronizer whose flip-flops
+are cleared by that reset, so the APB side refuses transfers while the engine
+is in reset. The outcome of each reset alone is given in the interface
+document.
+
+Scan and test
+-------------
+
+Full scan in eight chains, each within one clock domain, so no lockup latch is
+needed. The chains are stitched by location after global placement and no chain
+ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset
+synchronizers, opens every clock gate through its test enable and holds the
+SRAMs disabled. The ``shift`` mode runs both clocks at 25 MHz with ``scan_en``
+held at 1.
+
+Floorplan
+---------
+
+The core is about 1,940 × 1,210 um (1.6:1, long side south) at 48% starting
+utilization, where utilization is the standard-cell area with scan flip-flops
+plus the macro area, over the core area. The review of the plan estimated
+about 600,000 um² of standard cells and 526,984 um² of macros. The outline is
+fixed from the measured area at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Contents
+   * - North edge
+     - TT0 to TT3 in a row, R0, pins facing south; each lane sits under its
+       own table
+   * - Centre
+     - accumulator register file, products registered on its north side
+   * - South edge, west part
+     - BANK0 and BANK1 side by side, MX, pins facing north
+   * - South edge, east part
+     - sample-bus and tone-update pins, sample input registers just inside
+   * - East edge, middle
+     - SB, MX, pins facing north
+   * - West edge, middle
+     - BL, R0, pins facing south toward the window close; result pins below
+       it, APB pins above it
+   * - North-west
+     - APB, crossing, registers and schedule
+
+Macros keep at least 40 um of channel to each other and sit flush with the
+core edge behind them. The tone-update register sits beside its south pins,
+one stage after the hop monitor.
+
+Each TT macro is 416.64 × 118.78 um, so the north row takes 1,667 um plus three
+40 um channels, 1,787 um of the 1,940 um width. The two banks (784.48 ×
+118.78 um each) take 1,609 um of the south edge, which leaves about 330 um at
+the south-east corner for the sample and tone-update pins.
+
+Power grid
+----------
+
+Metal1 rails, Metal5 horizontal straps that also cross the SRAMs' Metal4
+supply pins (VDD!, VDDARRAY!, VSS!) in a macro grid, and TopMetal1 vertical
+straps that are the block's supply pins. Nothing is drawn on TopMetal2, which
+belongs to the top level. Signals use Metal1 to Metal5. The sheet allows 2% of
+static drop on each rail; the block and the top share it, so the block keeps
+to 1%.
