@@ -193,8 +193,8 @@ strobe. The phase of bin ``b`` at vector ``n`` is
 
     ``phase = (F[b] × n) mod 1024``
 
-The schedule names, for each slot ``s`` below ``CONFIG.SLOTS``, up to four bins,
-one on each lane ``l`` (0 to 3). A bin is *scheduled* if a valid lane of one of
+The schedule has ``S`` = ``CONFIG.SLOTS`` + 1 slots. Each slot ``s`` names up
+to four bins, one on each lane ``l`` (0 to 3). A bin is *scheduled* if a valid lane of one of
 those slots names it. For every sample ``x`` (receiver ``r``, vector ``n``) and
 every valid lane ``l`` of every slot, with bin ``b`` on that lane, the lane
 forms one product pair. It reads word ``a = phase[7:0]`` of its own tone table
@@ -284,9 +284,9 @@ Packet boundaries therefore always mark whole windows, and a packet shorter
 than 16 × ``P`` beats is a damaged window.
 
 A receiver's ``P`` beats are produced in a burst of about ``2P`` cycles, and
-bursts start at least 32 × ``CONFIG.SLOTS`` cycles apart. No beat is dropped
-while ``res_tready`` is high in at least ``P`` of every 32 × ``CONFIG.SLOTS``
-consecutive cycles. At 28 bins and 7 slots, ``res_tready`` may so stay low for
+bursts start at least 32 × ``S`` cycles apart. No beat is dropped while
+``res_tready`` is high in at least ``P`` of every 32 × ``S`` consecutive
+cycles. At 28 bins and 7 slots, ``res_tready`` may so stay low for
 up to 210 cycles at a time.
 
 Tone hopping
@@ -352,9 +352,11 @@ completes with ``apb_pslverr`` high, and has no effect, when it is refused:
 * a ``CONFIG`` write with ``SHIFT`` above 12;
 * the ``clk`` domain is in reset.
 
-A transfer that a ``clk`` reset cuts short completes with ``apb_pslverr`` and
-may or may not have taken effect, so the firmware repeats it. Reads of fields
-that are not listed return 0.
+A refused transfer returns ``apb_prdata`` = 0. A transfer that a ``clk`` reset
+cuts short completes with ``apb_pslverr`` and may or may not have taken effect,
+so the firmware repeats it. Reads of fields that are not listed return 0, and
+writes to read-only registers (``FRAMES``, ``INFO``) complete normally and have
+no effect.
 
 Register map
 ------------
