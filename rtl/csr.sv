@@ -1,0 +1,397 @@
+// Control and status registers in the clk domain.
+module csr #(
+  parameter int BINS = 28
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // TRANSFER FROM THE CROSSING
+  input  logic                  req_valid,      // one cycle, new transfer
+  input  logic                  req_write,
+  input  logic [12:0]           req_addr,
+  input  logic [31:0]           req_wdata,
+  output logic                  rsp_valid,      // one cycle, transfer done
+  output logic [31:0]           rsp_rdata,
+  output logic                  rsp_error,
+
+  // MEMORY ACCESS (TT0..TT3, BL)
+  output logic                  mem_req,        // held until mem_ack
+  output logic [2:0]            mem_sel,        // 0..3 tone table, 4 baseline
+  output logic                  mem_write,
+  output logic [7:0]            mem_addr,
+  output logic [31:0]           mem_wdata,
+  input  logic                  mem_ack,        // one cycle, read data with it
+  input  logic [31:0]           mem_rdata,
+
+  // CONFIGURATION
+  output logic                  ctrl_enable,
+  output logic [2:0]            cfg_blocks,     // window length - 1
+  output logic [3:0]            cfg_windows,    // frame length - 1
+  output logic [3:0]            cfg_shift,
+  output logic [2:0]            cfg_slots,      // schedule length - 1
+  output logic [7:0][31:0]      sched,
+  output logic [BINS-1:0]       bin_scheduled,
+  output logic [15:0][31:0]     thresh,
+  output logic [BINS-1:0][9:0]  freq_next,
+
+  // TONE EXCHANGE FROM THE HOP STEP
+  input  logic                  xchg_valid,
+  input  logic [3:0]            xchg_tone,
+  input  logic [4:0]            xchg_bin,
+
+  // STATUS EVENTS
+  input  logic                  frame_active,
+  input  logic                  ev_overflow,
+  input  logic                  ev_drop_beat,
+  input  logic                  ev_drop_window,
+  input  logic                  ev_strobe_in_frame,
+  input  logic                  ev_overrun,
+  input  logic [15:0]           ev_stale,
+  input  logic [15:0]           ev_blocked,
+  input  logic                  ev_frame_done
+);
+
+  // REGISTERS
+  logic [7:0][3:0]      sched_valid;
+  logic [7:0][3:0][4:0] sched_bin;
+  logic                 overflow;
+  logic                 hop_blocked;
+  logic                 strobe_in_frame;
+  logic                 sample_overrun;
+  logic [15:0]          drop_beats;
+  logic [15:0]          drop_windows;
+  logic [15:0]          stale;
+  logic [15:0]          blocked;
+  logic [15:0]          frames;
+
+  // ADDRESS DECODE
+  logic       general;          // 0x000 to 0x01C
+  logic       threshold;        // 0x040 to 0x07C
+  logic       schedule;         // 0x080 to 0x09C
+  logic       frequency;        // 0x100 + 4b, b below BINS
+  logic       baseline;         // 0x800 to 0xBFC
+  logic       tone_table;       // 0x1000 to 0x1FFC
+  logic       memory;
+  logic [2:0] general_index;
+  logic [3:0] threshold_index;
+  logic [2:0] schedule_index;
+  logic [4:0] frequency_index;
+
+  assign general         = req_addr[12:5] == 8'h00;
+  assign threshold       = req_addr[12:6] == 7'h01;
+  assign schedule        = req_addr[12:5] == 8'h04;
+  assign frequency       = req_addr[12:7] == 6'h02 && req_addr[6:2] < 5'(BINS);
+  assign baseline        = req_addr[12:10] == 3'b010;
+  assign tone_table      = req_addr[12];
+  assign memory          = baseline || tone_table;
+  assign general_index   = req_addr[4:2];
+  assign threshold_index = req_addr[5:2];
+  assign schedule_index  = req_addr[4:2];
+  assign frequency_index = req_addr[6:2];
+
+  // SCHEDULE WORD CHECK
+  logic [3:0]      lane_valid;
+  logic [3:0][4:0] lane_bin;
+  logic            schedule_bad;
+
+  always_comb begin
+    schedule_bad = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_valid[lane] = req_wdata[8 * lane + 7];
+      lane_bin[lane]   = req_wdata[8 * lane +: 5];
+      if (lane_valid[lane] && lane_bin[lane] >= 5'(BINS)) begin
+        schedule_bad = 1'b1;
+      end
+    end
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        if (lane_valid[first] && lane_valid[second] && lane_bin[first] == lane_bin[second]) begin
+          schedule_bad = 1'b1;
+        end
+      end
+    end
+  end
+
+  // REFUSALS
+  logic mapped;
+  logic config_write;
+  logic frame_locked;
+  logic refuse;
+
+  assign mapped       = general || threshold || schedule || frequency || memory;
+  assign config_write = req_write && general && general_index == 3'd1;
+  assign frame_locked = frame_active && (tone_table || (req_write && (config_write || schedule || frequency)));
+
+  assign refuse = !mapped
+               || frame_locked
+               || (req_write && schedule && schedule_bad)
+               || (config_write && req_wdata[11:8] > 4'd12);
+
+  // WRITE STROBES
+  // Registered, so that the decode and refusal logic stays out of the register enables. The crossing
+  // holds address and data until the next transfer, so the write uses them one cycle after the check.
+  logic register_write;
+  logic write_ctrl;
+  logic write_config;
+  logic write_status;
+  logic write_drops;
+  logic write_stale;
+  logic write_blocked;
+  logic write_threshold;
+  logic write_schedule;
+  logic write_frequency;
+
+  assign register_write = req_valid && req_write && !refuse && !memory;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ctrl      <= 1'b0;
+      write_config    <= 1'b0;
+      write_status    <= 1'b0;
+      write_drops     <= 1'b0;
+      write_stale     <= 1'b0;
+      write_blocked   <= 1'b0;
+      write_threshold <= 1'b0;
+      write_schedule  <= 1'b0;
+      write_frequency <= 1'b0;
+    end else begin
+      write_ctrl      <= register_write && general && general_index == 3'd0;
+      write_config    <= register_write && general && general_index == 3'd1;
+      write_status    <= register_write && general && general_index == 3'd2;
+      write_drops     <= register_write && general && general_index == 3'd3;
+      write_stale     <= register_write && general && general_index == 3'd4;
+      write_blocked   <= register_write && general && general_index == 3'd5;
+      write_threshold <= register_write && threshold;
+      write_schedule  <= register_write && schedule;
+      write_frequency <= register_write && frequency;
+    end
+  end
+
+  // CONTROL AND CONFIGURATION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_enable <= 1'b0;
+      cfg_blocks  <= '0;
+      cfg_windows <= '0;
+      cfg_shift   <= '0;
+      cfg_slots   <= '0;
+    end else begin
+      if (write_ctrl) begin
+        ctrl_enable <= req_wdata[0];
+      end
+      if (write_config) begin
+        cfg_blocks  <= req_wdata[2:0];
+        cfg_windows <= req_wdata[7:4];
+        cfg_shift   <= req_wdata[11:8];
+        cfg_slots   <= req_wdata[18:16];
+      end
+    end
+  end
+
+  // THRESHOLDS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thresh <= '1;
+    end else if (write_threshold) begin
+      thresh[threshold_index] <= req_wdata;
+    end
+  end
+
+  // SCHEDULE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sched_valid <= '0;
+      sched_bin   <= '0;
+    end else if (write_schedule) begin
+      sched_valid[schedule_index] <= lane_valid;
+      sched_bin[schedule_index]   <= lane_bin;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      sched[slot] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        sched[slot][8 * lane + 7]  = sched_valid[slot][lane];
+        sched[slot][8 * lane +: 5] = sched_bin[slot][lane];
+      end
+    end
+  end
+
+  // SCHEDULED BINS
+  logic [BINS-1:0] scheduled;
+
+  always_comb begin
+    scheduled = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int bin = 0; bin < BINS; bin++) begin
+          if (3'(slot) <= cfg_slots && sched_valid[slot][lane] && sched_bin[slot][lane] == 5'(bin)) begin
+            scheduled[bin] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_scheduled <= '0;
+    end else begin
+      bin_scheduled <= scheduled;
+    end
+  end
+
+  // NEXT FREQUENCY TABLE
+  // An exchange always pairs a drive bin with a listen bin.
+  logic [9:0] tone_frequency;
+  logic [9:0] listen_frequency;
+
+  always_comb begin
+    tone_frequency   = freq_next[xchg_tone];
+    listen_frequency = '0;
+    for (int bin = 20; bin < BINS; bin++) begin
+      if (xchg_bin == 5'(bin)) begin
+        listen_frequency = freq_next[bin];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_next <= '0;
+    end else begin
+      for (int bin = 0; bin < BINS; bin++) begin
+        if (write_frequency && frequency_index == 5'(bin)) begin
+          freq_next[bin] <= req_wdata[9:0];
+        end
+        if (xchg_valid && bin < 16 && xchg_tone == 4'(bin)) begin
+          freq_next[bin] <= listen_frequency;
+        end
+        if (xchg_valid && bin >= 20 && xchg_bin == 5'(bin)) begin
+          freq_next[bin] <= tone_frequency;
+        end
+      end
+    end
+  end
+
+  // STATUS
+  // An event in the clearing cycle leaves its bit set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow        <= 1'b0;
+      hop_blocked     <= 1'b0;
+      strobe_in_frame <= 1'b0;
+      sample_overrun  <= 1'b0;
+      stale           <= '0;
+      blocked         <= '0;
+    end else begin
+      overflow        <= (overflow && !(write_status && req_wdata[1])) || ev_overflow;
+      hop_blocked     <= (hop_blocked && !(write_status && req_wdata[2])) || ev_blocked != '0;
+      strobe_in_frame <= (strobe_in_frame && !(write_status && req_wdata[3])) || ev_strobe_in_frame;
+      sample_overrun  <= (sample_overrun && !(write_status && req_wdata[4])) || ev_overrun;
+      stale           <= (stale & ~(write_stale ? req_wdata[15:0] : 16'h0000)) | ev_stale;
+      blocked         <= (blocked & ~(write_blocked ? req_wdata[15:0] : 16'h0000)) | ev_blocked;
+    end
+  end
+
+  // DROP COUNTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_beats   <= '0;
+      drop_windows <= '0;
+    end else begin
+      if (write_drops) begin
+        drop_beats <= {15'd0, ev_drop_beat};
+      end else if (ev_drop_beat && drop_beats != 16'hFFFF) begin
+        drop_beats <= drop_beats + 16'd1;
+      end
+
+      if (write_drops) begin
+        drop_windows <= {15'd0, ev_drop_window};
+      end else if (ev_drop_window && drop_windows != 16'hFFFF) begin
+        drop_windows <= drop_windows + 16'd1;
+      end
+    end
+  end
+
+  // FRAME COUNT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames <= '0;
+    end else if (ev_frame_done) begin
+      frames <= frames + 16'd1;
+    end
+  end
+
+  // READ DATA
+  logic [31:0] read_data;
+
+  always_comb begin
+    read_data = '0;
+    if (general) begin
+      case (general_index)
+        3'd0: read_data[0] = ctrl_enable;
+        3'd1: read_data = {13'd0, cfg_slots, 4'd0, cfg_shift, cfg_windows, 1'b0, cfg_blocks};
+        3'd2: read_data[4:0] = {sample_overrun, strobe_in_frame, hop_blocked, overflow, frame_active};
+        3'd3: read_data = {drop_windows, drop_beats};
+        3'd4: read_data[15:0] = stale;
+        3'd5: read_data[15:0] = blocked;
+        3'd6: read_data[15:0] = frames;
+        default: read_data[4:0] = 5'(BINS);
+      endcase
+    end
+    if (threshold) begin
+      read_data = thresh[threshold_index];
+    end
+    if (schedule) begin
+      read_data = sched[schedule_index];
+    end
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (frequency && frequency_index == 5'(bin)) begin
+        read_data[9:0] = freq_next[bin];
+      end
+    end
+  end
+
+  // RESPONSE AND MEMORY ACCESS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_error <= 1'b0;
+      rsp_rdata <= '0;
+      mem_req   <= 1'b0;
+      mem_sel   <= '0;
+      mem_write <= 1'b0;
+      mem_addr  <= '0;
+      mem_wdata <= '0;
+    end else begin
+      rsp_valid <= 1'b0;
+      rsp_error <= 1'b0;
+      rsp_rdata <= '0;
+
+      if (req_valid && (refuse || !memory)) begin
+        rsp_valid <= 1'b1;
+        rsp_error <= refuse;
+        rsp_rdata <= (refuse || req_write) ? 32'd0 : read_data;
+      end else if (req_valid) begin
+        mem_req   <= 1'b1;
+        mem_sel   <= tone_table ? {1'b0, req_addr[11:10]} : 3'd4;
+        mem_write <= req_write;
+        mem_addr  <= req_addr[9:2];
+        mem_wdata <= req_write ? req_wdata : 32'd0;
+      end
+
+      if (mem_req && mem_ack) begin
+        rsp_valid <= 1'b1;
+        rsp_rdata <= mem_write ? 32'd0 : mem_rdata;
+        mem_req   <= 1'b0;
+        mem_sel   <= '0;
+        mem_write <= 1'b0;
+        mem_addr  <= '0;
+        mem_wdata <= '0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,546 @@
+// Block, receiver, vector and slot sequencer with the fill and spill swaps between receiver passes.
+module engine_ctrl #(
+  parameter int BINS = 28
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+
+  // BLOCKS FROM THE SAMPLE INPUT
+  input  logic                  block_ready,
+  input  logic                  block_half,
+  input  logic [4:0]            block_index,    // block number in its frame, modulo 32
+  input  logic                  block_window_first,
+  input  logic                  block_window_last,
+  input  logic                  block_frame_first,
+  input  logic                  block_frame_last,
+  output logic [1:0]            half_busy,
+  input  logic                  frame_start,
+  input  logic [BINS-1:0][9:0]  freq_frame,
+
+  // CONFIGURATION
+  input  logic [2:0]            cfg_slots,
+  input  logic [7:0][31:0]      sched,
+
+  // FRAME STATE
+  input  logic                  hop_done,
+  output logic                  frame_active,
+  output logic                  busy,
+
+  // SAMPLE BUFFER
+  output logic                  fetch_start,
+  output logic                  fetch_half,
+  input  logic                  sample_valid,
+  input  logic [9:0]            sample,
+  output logic                  sample_pop,
+
+  // ISSUE TO THE LANES
+  output logic [3:0]            issue_valid,
+  output logic [3:0][4:0]       issue_bin,
+  output logic [3:0][9:0]       issue_freq,
+  output logic [9:0]            issue_vector,   // vector index in the frame, modulo 1024
+  output logic [9:0]            issue_sample,
+
+  // REGISTER FILE
+  output logic                  fill_en,
+  output logic                  fill_zero,
+  output logic [3:0]            fill_pair,
+  output logic                  spill_en,
+  output logic [3:0]            spill_pair,
+
+  // BANKS
+  output logic                  bank_read,
+  output logic [7:0]            bank_read_addr,
+  output logic                  bank_write,
+  output logic [7:0]            bank_write_addr,
+
+  // WINDOW CLOSE
+  output logic                  close_valid,
+  output logic [3:0]            close_pair,
+  output logic [3:0]            close_receiver,
+  output logic                  close_frame_last
+);
+
+  localparam int PAIRS = (BINS + 1) / 2;
+
+  typedef struct packed {
+    logic       half;
+    logic [4:0] index;
+    logic       window_first;
+    logic       window_last;
+    logic       frame_first;
+    logic       frame_last;
+  } block_t;
+
+  // FRAMES RUNNING
+  logic [1:0] frames;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames <= '0;
+    end else if (frame_start && !hop_done) begin
+      frames <= frames + 2'd1;
+    end else if (hop_done && !frame_start) begin
+      frames <= frames - 2'd1;
+    end
+  end
+
+  assign frame_active = frames != '0;
+
+  // BLOCK QUEUE
+  block_t     incoming;
+  block_t     waiting_first;
+  block_t     waiting_second;
+  logic       active_valid;
+  logic       active_half;
+  logic [4:0] active_index;
+  logic       active_window_first;
+  logic       active_window_last;
+  logic       active_frame_last;
+  logic [1:0] waiting_count;
+  logic       block_end;
+  logic       take;
+  logic       push;
+  logic       pop;
+  block_t     take_block;
+
+  assign incoming.half = block_half;
+  assign incoming.index = block_index;
+  assign incoming.window_first = block_window_first;
+  assign incoming.window_last = block_window_last;
+  assign incoming.frame_first = block_frame_first;
+  assign incoming.frame_last = block_frame_last;
+
+  assign take = (!active_valid || block_end) && (waiting_count != '0 || block_ready);
+  assign take_block = (waiting_count != '0) ? waiting_first : incoming;
+  assign pop = take && waiting_count != '0;
+  assign push = block_ready && !(take && waiting_count == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_valid <= 1'b0;
+      active_half <= 1'b0;
+      active_index <= '0;
+      active_window_first <= 1'b0;
+      active_window_last <= 1'b0;
+      active_frame_last <= 1'b0;
+    end else if (take) begin
+      active_valid <= 1'b1;
+      active_half <= take_block.half;
+      active_index <= take_block.index;
+      active_window_first <= take_block.window_first;
+      active_window_last <= take_block.window_last;
+      active_frame_last <= take_block.frame_last;
+    end else if (block_end) begin
+      active_valid <= 1'b0;
+    end
+  end
+
+  // A third waiting block only comes with a sample overrun, whose results are undefined. It is dropped,
+  // but its window and frame ends are kept so that the frame still closes and ends.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_first <= '0;
+      waiting_second <= '0;
+      waiting_count <= '0;
+    end else begin
+      case (waiting_count)
+        2'd0: begin
+          if (push) begin
+            waiting_first <= incoming;
+            waiting_count <= 2'd1;
+          end
+        end
+        2'd1: begin
+          if (pop && push) begin
+            waiting_first <= incoming;
+          end else if (pop) begin
+            waiting_count <= 2'd0;
+          end else if (push) begin
+            waiting_second <= incoming;
+            waiting_count <= 2'd2;
+          end
+        end
+        default: begin
+          if (pop) begin
+            waiting_first <= waiting_second;
+          end
+          if (pop && push) begin
+            waiting_second <= incoming;
+          end else if (pop) begin
+            waiting_count <= 2'd1;
+          end else if (push) begin
+            waiting_second.window_last <= waiting_second.window_last | incoming.window_last;
+            waiting_second.frame_last <= waiting_second.frame_last | incoming.frame_last;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_busy[h] = (active_valid && active_half == 1'(h))
+                  || (waiting_count != '0 && waiting_first.half == 1'(h))
+                  || (waiting_count == 2'd2 && waiting_second.half == 1'(h));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_start <= 1'b0;
+      fetch_half <= 1'b0;
+    end else begin
+      fetch_start <= take;
+      if (take) begin
+        fetch_half <= take_block.half;
+      end
+    end
+  end
+
+  // ENGINE FREQUENCY TABLE
+  // The copy is taken with the block, which is never later than the next frame's first beat unless the
+  // sample buffer overruns, so the frame table cannot change before it is copied.
+  logic                 freq_load;
+  logic                 freq_clk;
+  logic [BINS-1:0][9:0] freq_engine;
+
+  assign freq_load = take && take_block.frame_first;
+
+  clock_gate u_freq_gate (
+    .clk     (clk),
+    .en      (freq_load),
+    .test_en (test_mode),
+    .gclk    (freq_clk)
+  );
+
+  always_ff @(posedge freq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_engine <= '0;
+    end else begin
+      freq_engine <= freq_frame;
+    end
+  end
+
+  // SLOT LOOKUP
+  logic [3:0]       receiver;
+  logic [4:0]       vector;
+  logic [2:0]       slot;
+  logic             issue_parity;
+  logic [PAIRS-1:0] tag;                        // pass parity each pair holds
+  logic             swap_parity;
+  logic [31:0]      slot_word;
+  logic [3:0]       lane_valid;
+  logic [3:0][4:0]  lane_bin;
+  logic [3:0][9:0]  lane_freq;
+  logic [3:0]       lane_ready;
+
+  assign slot_word = sched[slot];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_valid[lane] = slot_word[8*lane+7];
+      lane_bin[lane] = slot_word[8*lane+:5];
+      lane_freq[lane] = '0;
+      for (int b = 0; b < BINS; b++) begin
+        if (lane_bin[lane] == 5'(b)) begin
+          lane_freq[lane] = lane_freq[lane] | freq_engine[b];
+        end
+      end
+      lane_ready[lane] = 1'b1;
+      for (int k = 0; k < PAIRS; k++) begin
+        if (lane_bin[lane][4:1] == 4'(k) && tag[k] != issue_parity) begin
+          lane_ready[lane] = !lane_valid[lane];
+        end
+      end
+    end
+  end
+
+  // ISSUE
+  // The last vector of a pass waits until the previous swap has ended, so that its completion marks
+  // always belong to the swap in progress.
+  logic issue_go;
+  logic slot_last;
+  logic vector_last;
+
+  assign slot_last = slot == cfg_slots;
+  assign vector_last = vector == 5'd31;
+  assign issue_go = active_valid
+                 && (&lane_ready)
+                 && (slot != '0 || sample_valid)
+                 && (!vector_last || swap_parity == issue_parity);
+  assign block_end = issue_go && slot_last && vector_last && receiver == 4'd15;
+  assign sample_pop = issue_go && slot == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      receiver <= '0;
+      vector <= '0;
+      slot <= '0;
+      issue_parity <= 1'b0;
+    end else if (issue_go) begin
+      if (slot_last) begin
+        slot <= '0;
+        vector <= vector + 5'd1;
+        if (vector_last) begin
+          receiver <= receiver + 4'd1;
+          issue_parity <= !issue_parity;
+        end
+      end else begin
+        slot <= slot + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= '0;
+      issue_bin <= '0;
+      issue_freq <= '0;
+      issue_vector <= '0;
+      issue_sample <= '0;
+    end else begin
+      issue_valid <= issue_go ? lane_valid : 4'b0000;
+      if (issue_go) begin
+        issue_bin <= lane_bin;
+        issue_freq <= lane_freq;
+        issue_vector <= {active_index, vector};
+      end
+      if (sample_pop) begin
+        issue_sample <= sample;
+      end
+    end
+  end
+
+  // LAST SLOT OF EACH PAIR
+  // Recorded from the first vector of every pass. A pair is only rewritten once the current pass has
+  // refilled it, so a swap still running from the previous pass never sees a smaller value.
+  logic [PAIRS-1:0][2:0] last_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_slot <= '0;
+    end else if (!frame_active) begin
+      last_slot <= '0;
+    end else if (issue_go && vector == '0) begin
+      for (int k = 0; k < PAIRS; k++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_valid[lane] && lane_bin[lane][4:1] == 4'(k)) begin
+            last_slot[k] <= slot;
+          end
+        end
+      end
+    end
+  end
+
+  // COMPLETION MARKS
+  // A mark travels six cycles beside each slot of a pass's last vector. When it leaves, that slot's
+  // accumulate is written at the next edge, which is the earliest edge a spill command may be registered.
+  logic [5:0]      mark_valid;
+  logic [5:0][2:0] mark_slot;
+  logic [3:0]      done_count;                  // slots of the last vector accumulated
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_valid <= '0;
+      mark_slot <= '0;
+    end else begin
+      mark_valid <= {mark_valid[4:0], issue_go && vector_last};
+      mark_slot <= {mark_slot[4:0], slot};
+    end
+  end
+
+  // SWAP
+  logic       swap_armed;
+  logic [3:0] swap_pair;
+  logic [3:0] swap_receiver;
+  logic       swap_close;
+  logic       swap_zero;
+  logic       swap_frame_last;
+  logic       swap_go;
+  logic       swap_end;
+  logic       arm;
+  logic       pair_tag_ok;
+  logic [2:0] pair_last_slot;
+  logic       all_done;
+  logic       command_gap;
+
+  always_comb begin
+    pair_tag_ok = 1'b0;
+    pair_last_slot = '0;
+    for (int k = 0; k < PAIRS; k++) begin
+      if (swap_pair == 4'(k)) begin
+        pair_tag_ok = tag[k] == swap_parity;
+        pair_last_slot = last_slot[k];
+      end
+    end
+  end
+
+  // The last pair also waits for the last slot, so that no mark of this pass reaches the next swap.
+  assign all_done = done_count == {1'b0, cfg_slots} + 4'd1;
+  assign arm = issue_go && vector_last && slot == '0;
+  assign swap_go = swap_armed
+                && !command_gap
+                && pair_tag_ok
+                && (done_count > {1'b0, pair_last_slot} || all_done)
+                && (swap_pair != 4'(PAIRS - 1) || all_done);
+  assign swap_end = swap_go && swap_pair == 4'(PAIRS - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_count <= '0;
+    end else if (swap_end) begin
+      done_count <= '0;
+    end else if (mark_valid[5]) begin
+      done_count <= {1'b0, mark_slot[5]} + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_armed <= 1'b0;
+      swap_parity <= 1'b0;
+      swap_pair <= '0;
+      swap_receiver <= '0;
+      swap_close <= 1'b0;
+      swap_zero <= 1'b0;
+      swap_frame_last <= 1'b0;
+    end else if (arm) begin
+      swap_armed <= 1'b1;
+      swap_receiver <= receiver;
+      swap_close <= active_window_last;
+      swap_zero <= (receiver == 4'd15) ? active_window_last : active_window_first;
+      swap_frame_last <= active_frame_last;
+    end else if (swap_end) begin
+      swap_armed <= 1'b0;
+      swap_parity <= !swap_parity;
+      swap_pair <= '0;
+    end else if (swap_go) begin
+      swap_pair <= swap_pair + 4'd1;
+    end
+  end
+
+  // SWAP COMMAND
+  // Commands go out every second cycle, because a bank spill writes in the cycle after its fill read and
+  // the window close takes two cycles a pair.
+  logic       command_valid;
+  logic [3:0] command_pair;
+  logic [3:0] command_receiver;
+  logic       command_close;
+  logic       command_zero;
+  logic       command_frame_last;
+  logic       command_parity;                   // pass parity the fill brings
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      command_gap <= 1'b0;
+      command_pair <= '0;
+      command_receiver <= '0;
+      command_close <= 1'b0;
+      command_zero <= 1'b0;
+      command_frame_last <= 1'b0;
+      command_parity <= 1'b0;
+    end else begin
+      command_valid <= swap_go;
+      command_gap <= swap_go;
+      if (swap_go) begin
+        command_pair <= swap_pair;
+        command_receiver <= swap_receiver;
+        command_close <= swap_close;
+        command_zero <= swap_zero;
+        command_frame_last <= swap_frame_last;
+        command_parity <= !swap_parity;
+      end
+    end
+  end
+
+  assign spill_en = command_valid;
+  assign spill_pair = command_pair;
+  assign bank_read = command_valid && !command_zero;
+  assign bank_read_addr = {command_receiver + 4'd1, command_pair};
+
+  // SPILL DESTINATION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_write <= 1'b0;
+      bank_write_addr <= '0;
+      close_valid <= 1'b0;
+      close_pair <= '0;
+      close_receiver <= '0;
+      close_frame_last <= 1'b0;
+    end else begin
+      bank_write <= command_valid && !command_close;
+      close_valid <= command_valid && command_close;
+      if (command_valid) begin
+        bank_write_addr <= {command_receiver, command_pair};
+        close_pair <= command_pair;
+        close_receiver <= command_receiver;
+        close_frame_last <= command_frame_last;
+      end
+    end
+  end
+
+  // FILL
+  logic [2:0]      filling_valid;
+  logic [2:0][3:0] filling_pair;
+  logic [2:0]      filling_parity;
+  logic            zero_fill;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filling_valid <= '0;
+      filling_pair <= '0;
+      filling_parity <= '0;
+    end else begin
+      filling_valid <= {filling_valid[1:0], bank_read};
+      filling_pair <= {filling_pair[1:0], command_pair};
+      filling_parity <= {filling_parity[1:0], command_parity};
+    end
+  end
+
+  assign zero_fill = command_valid && command_zero;
+  assign fill_en = zero_fill || filling_valid[2];
+  assign fill_zero = zero_fill;
+  assign fill_pair = zero_fill ? command_pair : filling_pair[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag <= '0;
+    end else begin
+      for (int k = 0; k < PAIRS; k++) begin
+        if (zero_fill && command_pair == 4'(k)) begin
+          tag[k] <= command_parity;
+        end
+        if (filling_valid[2] && filling_pair[2] == 4'(k)) begin
+          tag[k] <= filling_parity[2];
+        end
+      end
+    end
+  end
+
+  // ACTIVITY
+  logic [2:0] drain;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= '0;
+    end else if (issue_go) begin
+      drain <= 3'd7;
+    end else if (drain != '0) begin
+      drain <= drain - 3'd1;
+    end
+  end
+
+  assign busy = frame_active
+             || active_valid
+             || waiting_count != '0
+             || swap_armed
+             || command_valid
+             || bank_write
+             || close_valid
+             || filling_valid != '0
+             || mark_valid != '0
+             || drain != '0;
+
+endmodule

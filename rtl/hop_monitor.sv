@@ -1,0 +1,386 @@
+// Listen and drive magnitude sums and the frame-end hop step.
+module hop_monitor #(
+  parameter int BINS = 28
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // CLOSED RESULTS, ONE BIN A CYCLE
+  input  logic                  res_valid,
+  input  logic [4:0]            res_bin,
+  input  logic signed [15:0]    res_i,
+  input  logic signed [15:0]    res_q,
+
+  // FRAME EVENTS
+  input  logic                  frame_start,    // a frame's first beat taken
+  input  logic                  frame_closed,   // the frame's last window closed
+  output logic                  hop_done,       // one cycle, hop step ended
+
+  // TABLES
+  input  logic [BINS-1:0]       bin_scheduled,
+  input  logic [15:0][31:0]     thresh,
+  input  logic [BINS-1:0][9:0]  freq_next,
+  output logic                  xchg_valid,
+  output logic [3:0]            xchg_tone,
+  output logic [4:0]            xchg_bin,
+
+  // TONE UPDATE, REGISTERED
+  output logic                  hop_valid,
+  output logic [3:0]            hop_tone,
+  output logic [9:0]            hop_freq,
+
+  // STATUS
+  output logic [15:0]           ev_stale,
+  output logic [15:0]           ev_blocked
+);
+
+  localparam int LISTEN = BINS - 20;
+  localparam int SUMS = 16 + LISTEN;      // drive bins, then listen bins
+
+  // SUM SLOT OF A BIN
+  logic       counted;
+  logic [4:0] slot;
+
+  assign counted = res_bin < 5'd16 || (res_bin >= 5'd20 && res_bin < 5'(BINS));
+  assign slot    = res_bin < 5'd16 ? res_bin : res_bin - 5'd4;
+
+  // ABSOLUTE VALUES
+  logic        absolute_valid;
+  logic [4:0]  absolute_slot;
+  logic [16:0] absolute_i;
+  logic [16:0] absolute_q;
+  logic        closed_absolute;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absolute_valid  <= 1'b0;
+      absolute_slot   <= '0;
+      absolute_i      <= '0;
+      absolute_q      <= '0;
+      closed_absolute <= 1'b0;
+    end else begin
+      absolute_valid  <= res_valid && counted;
+      absolute_slot   <= slot;
+      absolute_i      <= res_i[15] ? 17'd0 - {res_i[15], res_i} : {1'b0, res_i};
+      absolute_q      <= res_q[15] ? 17'd0 - {res_q[15], res_q} : {1'b0, res_q};
+      closed_absolute <= frame_closed;
+    end
+  end
+
+  // MAGNITUDE
+  logic        magnitude_valid;
+  logic [4:0]  magnitude_slot;
+  logic [16:0] magnitude;
+  logic        closed_magnitude;
+  logic [16:0] larger;
+  logic [16:0] smaller;
+
+  assign larger  = absolute_i > absolute_q ? absolute_i : absolute_q;
+  assign smaller = absolute_i > absolute_q ? absolute_q : absolute_i;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_valid  <= 1'b0;
+      magnitude_slot   <= '0;
+      magnitude        <= '0;
+      closed_magnitude <= 1'b0;
+    end else begin
+      magnitude_valid  <= absolute_valid;
+      magnitude_slot   <= absolute_slot;
+      magnitude        <= larger + {1'b0, smaller[16:1]};
+      closed_magnitude <= closed_absolute;
+    end
+  end
+
+  // SATURATING SUMS
+  logic [SUMS-1:0][31:0] sums;
+  logic [31:0]           current;
+  logic [32:0]           total;
+  logic                  finish;
+
+  always_comb begin
+    current = '0;
+    for (int index = 0; index < SUMS; index++) begin
+      if (magnitude_slot == 5'(index)) begin
+        current = sums[index];
+      end
+    end
+    total = {1'b0, current} + {16'd0, magnitude};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sums <= '0;
+    end else if (finish) begin
+      sums <= '0;
+    end else if (magnitude_valid) begin
+      for (int index = 0; index < SUMS; index++) begin
+        if (magnitude_slot == 5'(index)) begin
+          sums[index] <= total[32] ? 32'hFFFF_FFFF : total[31:0];
+        end
+      end
+    end
+  end
+
+  // FRAME NUMBERS
+  // Both counts wrap. At most a few frames are in flight, so a 4-bit difference orders them.
+  logic [3:0] started;                    // frame_start pulses
+  logic [3:0] stepped;                    // hop steps ended, the frame now stepped
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= '0;
+      stepped <= '0;
+    end else begin
+      if (frame_start) begin
+        started <= started + 4'd1;
+      end
+      if (finish) begin
+        stepped <= stepped + 4'd1;
+      end
+    end
+  end
+
+  // EXCHANGE STATE PER BIN
+  logic [SUMS-1:0]      waiting;          // beat sent, next frame not yet started
+  logic [SUMS-1:0]      changed;
+  logic [SUMS-1:0][3:0] active_from;
+  logic [SUMS-1:0]      beat_bins;        // bins of the beat on the port this cycle
+  logic [SUMS-1:0][3:0] distance;         // active_from minus the stepped frame
+  logic [SUMS-1:0]      not_before;       // active from the stepped frame or later
+  logic [SUMS-1:0]      after;            // active from a frame after the stepped one
+  logic                 exchange;
+  logic [3:0]           tone;
+  logic [3:0]           best_index;
+
+  always_comb begin
+    for (int index = 0; index < SUMS; index++) begin
+      distance[index]   = active_from[index] - stepped;
+      not_before[index] = changed[index] && !distance[index][3];
+      after[index]      = not_before[index] && distance[index] != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting     <= '0;
+      changed     <= '0;
+      active_from <= '0;
+    end else begin
+      for (int index = 0; index < SUMS; index++) begin
+        if (finish && !after[index]) begin
+          changed[index] <= 1'b0;
+        end
+
+        // A beat in the same cycle as frame_start waits for the next frame.
+        if (frame_start && waiting[index] && !beat_bins[index]) begin
+          waiting[index]     <= 1'b0;
+          changed[index]     <= 1'b1;
+          active_from[index] <= started;
+        end
+
+        if (exchange && (index == int'(tone) || index == 16 + int'(best_index))) begin
+          waiting[index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ELIGIBLE LISTEN BINS
+  logic [LISTEN-1:0] eligible;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eligible <= '0;
+    end else begin
+      for (int listen = 0; listen < LISTEN; listen++) begin
+        eligible[listen] <= bin_scheduled[20 + listen] && !waiting[16 + listen] && !after[16 + listen];
+      end
+    end
+  end
+
+  // QUIETEST ELIGIBLE LISTEN BIN
+  // A comparator tree over 16 leaves, registered after the second and the fourth level. The key puts
+  // ineligible bins last, and a tie keeps the left, lower bin.
+  logic [15:0][32:0] leaf_key;
+  logic [7:0][32:0]  pair_key;
+  logic [7:0][3:0]   pair_index;
+  logic [3:0][32:0]  quad_key;
+  logic [3:0][3:0]   quad_index;
+  logic [3:0][32:0]  quarter_key;
+  logic [3:0][3:0]   quarter_index;
+  logic [1:0][32:0]  half_key;
+  logic [1:0][3:0]   half_index;
+  logic              best_valid;
+
+  for (genvar leaf = 0; leaf < 16; leaf++) begin : g_leaf
+    if (leaf < LISTEN) begin : g_listen
+      assign leaf_key[leaf] = {!eligible[leaf], sums[16 + leaf]};
+    end else begin : g_unused
+      assign leaf_key[leaf] = {1'b1, 32'd0};
+    end
+  end
+
+  always_comb begin
+    for (int node = 0; node < 8; node++) begin
+      if (leaf_key[2 * node + 1] < leaf_key[2 * node]) begin
+        pair_key[node]   = leaf_key[2 * node + 1];
+        pair_index[node] = 4'(2 * node + 1);
+      end else begin
+        pair_key[node]   = leaf_key[2 * node];
+        pair_index[node] = 4'(2 * node);
+      end
+    end
+    for (int node = 0; node < 4; node++) begin
+      if (pair_key[2 * node + 1] < pair_key[2 * node]) begin
+        quad_key[node]   = pair_key[2 * node + 1];
+        quad_index[node] = pair_index[2 * node + 1];
+      end else begin
+        quad_key[node]   = pair_key[2 * node];
+        quad_index[node] = pair_index[2 * node];
+      end
+    end
+    for (int node = 0; node < 2; node++) begin
+      if (quarter_key[2 * node + 1] < quarter_key[2 * node]) begin
+        half_key[node]   = quarter_key[2 * node + 1];
+        half_index[node] = quarter_index[2 * node + 1];
+      end else begin
+        half_key[node]   = quarter_key[2 * node];
+        half_index[node] = quarter_index[2 * node];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quarter_key   <= '1;
+      quarter_index <= '0;
+      best_valid    <= 1'b0;
+      best_index    <= '0;
+    end else begin
+      quarter_key   <= quad_key;
+      quarter_index <= quad_index;
+      if (half_key[1] < half_key[0]) begin
+        best_valid <= !half_key[1][32];
+        best_index <= half_index[1];
+      end else begin
+        best_valid <= !half_key[0][32];
+        best_index <= half_index[0];
+      end
+    end
+  end
+
+  // HOP STEP
+  // Each tone takes four cycles, so that the tree has seen the previous exchange before the decision.
+  typedef enum logic [1:0] {
+    IDLE,
+    RUN,
+    FINISH
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  phase;
+  logic [31:0] tone_sum;
+  logic [31:0] tone_threshold;
+  logic        tone_exempt;
+  logic        tone_scheduled;
+  logic        tone_tested;
+  logic        decide;
+
+  assign decide   = state == RUN && phase == 2'd3;
+  assign exchange = decide && tone_tested && best_valid;
+  assign finish   = state == FINISH;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      tone  <= '0;
+      phase <= '0;
+    end else begin
+      case (state)
+        // tone and phase wrap to 0 at the end of every step
+        IDLE: begin
+          if (closed_magnitude) begin
+            state <= RUN;
+          end
+        end
+
+        RUN: begin
+          phase <= phase + 2'd1;
+          if (decide) begin
+            tone <= tone + 4'd1;
+            if (tone == 4'd15) begin
+              state <= FINISH;
+            end
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // TONE TEST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_sum       <= '0;
+      tone_threshold <= '0;
+      tone_exempt    <= 1'b0;
+      tone_scheduled <= 1'b0;
+      tone_tested    <= 1'b0;
+    end else if (state == RUN) begin
+      if (phase == 2'd0) begin
+        tone_sum       <= sums[tone];
+        tone_threshold <= thresh[tone];
+        tone_exempt    <= waiting[{1'b0, tone}] || not_before[{1'b0, tone}];
+        tone_scheduled <= bin_scheduled[{1'b0, tone}];
+      end
+      if (phase == 2'd1) begin
+        tone_tested <= tone_scheduled && !tone_exempt && tone_sum > tone_threshold;
+      end
+    end
+  end
+
+  // EXCHANGE AND TONE UPDATE
+  logic [9:0] listen_frequency;
+
+  always_comb begin
+    listen_frequency = '0;
+    for (int listen = 0; listen < LISTEN; listen++) begin
+      if (best_index == 4'(listen)) begin
+        listen_frequency = freq_next[20 + listen];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_valid  <= 1'b0;
+      hop_tone   <= '0;
+      hop_freq   <= '0;
+      xchg_valid <= 1'b0;
+      xchg_tone  <= '0;
+      xchg_bin   <= '0;
+      beat_bins  <= '0;
+      ev_stale   <= '0;
+      ev_blocked <= '0;
+      hop_done   <= 1'b0;
+    end else begin
+      hop_valid  <= exchange;
+      hop_tone   <= exchange ? tone : 4'd0;
+      hop_freq   <= exchange ? listen_frequency : 10'd0;
+      xchg_valid <= exchange;
+      xchg_tone  <= exchange ? tone : 4'd0;
+      xchg_bin   <= exchange ? 5'd20 + {1'b0, best_index} : 5'd0;
+      ev_stale   <= exchange ? (16'd1 << tone) : 16'd0;
+      ev_blocked <= (decide && tone_tested && !best_valid) ? (16'd1 << tone) : 16'd0;
+      hop_done   <= finish;
+      for (int index = 0; index < SUMS; index++) begin
+        beat_bins[index] <= exchange && (index == int'(tone) || index == 16 + int'(best_index));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,268 @@
+// One complex multiply lane with its own quarter-wave tone table.
+module tone_lane #(
+  parameter logic [2:0] LANE = 3'd0,
+  parameter int         BINS = 28
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            test_mode,
+
+  // ISSUE
+  input  logic            issue_valid,
+  input  logic [4:0]      issue_bin,
+  input  logic [9:0]      issue_freq,
+  input  logic [9:0]      issue_vector,
+  input  logic [9:0]      issue_sample,
+
+  // TABLE ACCESS FROM THE REGISTERS
+  input  logic            mem_req,
+  input  logic [2:0]      mem_sel,
+  input  logic            mem_write,
+  input  logic [7:0]      mem_addr,
+  input  logic [31:0]     mem_wdata,
+  output logic            mem_ack,
+  output logic [31:0]     mem_rdata,
+
+  // PRODUCTS TO THE REGISTER FILE
+  output logic [BINS-1:0] acc_select,         // one-hot bin, zero when idle
+  output logic [19:0]     acc_i,
+  output logic [19:0]     acc_q,
+
+  output logic            busy
+);
+
+  // E1 PHASE
+  logic       phase_valid;
+  logic [4:0] phase_bin;
+  logic [9:0] phase_sample;
+  logic [9:0] phase;
+  logic [9:0] phase_next;
+
+  assign phase_next = 10'(issue_freq * issue_vector);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_valid <= 1'b0;
+      phase_bin <= '0;
+      phase_sample <= '0;
+      phase <= '0;
+    end else begin
+      phase_valid <= issue_valid;
+      if (issue_valid) begin
+        phase_bin <= issue_bin;
+        phase_sample <= issue_sample;
+        phase <= phase_next;
+      end
+    end
+  end
+
+  // TABLE ACCESS BY THE REGISTERS
+  // The engine has the table first. A register access takes it in a free cycle, is acknowledged when
+  // its read data is captured, and is followed by one idle cycle while the request drops.
+  logic mem_go;
+  logic mem_issued;
+  logic mem_reading;
+  logic mem_done;
+
+  assign mem_go = mem_req
+               && mem_sel == LANE
+               && !phase_valid
+               && !mem_issued
+               && !mem_reading
+               && !mem_ack
+               && !mem_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_issued <= 1'b0;
+      mem_reading <= 1'b0;
+      mem_ack <= 1'b0;
+      mem_done <= 1'b0;
+    end else begin
+      mem_issued <= mem_go;
+      mem_reading <= mem_issued;
+      mem_ack <= mem_reading;
+      mem_done <= mem_ack;
+    end
+  end
+
+  // E2 TABLE ADDRESS AT THE MACRO
+  logic        table_en;
+  logic        table_we;
+  logic [7:0]  table_addr;
+  logic [31:0] table_wdata;
+  logic [31:0] table_rdata;
+  logic        address_valid;
+  logic [4:0]  address_bin;
+  logic [9:0]  address_sample;
+  logic [1:0]  address_quadrant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_en <= 1'b0;
+      table_we <= 1'b0;
+      table_addr <= '0;
+      table_wdata <= '0;
+    end else begin
+      table_en <= phase_valid || mem_go;
+      table_we <= !phase_valid && mem_go && mem_write;
+      if (phase_valid) begin
+        table_addr <= phase[7:0];
+      end else if (mem_go) begin
+        table_addr <= mem_addr;
+        table_wdata <= mem_wdata;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_valid <= 1'b0;
+      address_bin <= '0;
+      address_sample <= '0;
+      address_quadrant <= '0;
+    end else begin
+      address_valid <= phase_valid;
+      if (phase_valid) begin
+        address_bin <= phase_bin;
+        address_sample <= phase_sample;
+        address_quadrant <= phase[9:8];
+      end
+    end
+  end
+
+  sram_256x32 u_table (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .en        (table_en),
+    .we        (table_we),
+    .addr      (table_addr),
+    .wdata     (table_wdata),
+    .rdata     (table_rdata)
+  );
+
+  // E3 TABLE READ
+  logic              access_valid;
+  logic [4:0]        access_bin;
+  logic [9:0]        access_sample;
+  logic [1:0]        access_quadrant;
+  logic              capture_valid;
+  logic [4:0]        capture_bin;
+  logic signed [9:0] capture_sample;
+  logic [1:0]        capture_quadrant;
+  logic [31:0]       captured;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+      access_bin <= '0;
+      access_sample <= '0;
+      access_quadrant <= '0;
+      capture_valid <= 1'b0;
+      capture_bin <= '0;
+      capture_sample <= '0;
+      capture_quadrant <= '0;
+      captured <= '0;
+    end else begin
+      access_valid <= address_valid;
+      access_bin <= address_bin;
+      access_sample <= address_sample;
+      access_quadrant <= address_quadrant;
+      capture_valid <= access_valid;
+      capture_bin <= access_bin;
+      capture_sample <= access_sample;
+      capture_quadrant <= access_quadrant;
+      captured <= table_rdata;
+    end
+  end
+
+  assign mem_rdata = mem_ack ? captured : 32'd0;
+
+  // E4 QUADRANT AND MULTIPLY
+  // Negation wraps in 10 bits, so -(-512) stays -512 as the table format defines.
+  logic signed [9:0]  cosine_base;
+  logic signed [9:0]  sine_base;
+  logic signed [9:0]  cosine;
+  logic signed [9:0]  sine;
+  logic               product_valid;
+  logic [4:0]         product_bin;
+  logic signed [19:0] product_i;
+  logic signed [19:0] product_q;
+
+  assign cosine_base = captured[9:0];
+  assign sine_base = captured[25:16];
+
+  always_comb begin
+    case (capture_quadrant)
+      2'd0: begin
+        cosine = cosine_base;
+        sine = sine_base;
+      end
+      2'd1: begin
+        cosine = -sine_base;
+        sine = cosine_base;
+      end
+      2'd2: begin
+        cosine = -cosine_base;
+        sine = -sine_base;
+      end
+      default: begin
+        cosine = sine_base;
+        sine = -cosine_base;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_bin <= '0;
+      product_i <= '0;
+      product_q <= '0;
+    end else begin
+      product_valid <= capture_valid;
+      if (capture_valid) begin
+        product_bin <= capture_bin;
+        product_i <= capture_sample * cosine;
+        product_q <= capture_sample * sine;
+      end
+    end
+  end
+
+  // E5 TRANSPORT TO THE REGISTER FILE
+  // The bin travels decoded, so that the register file's read and write selects start from flip-flops on
+  // the accumulate path.
+  logic [BINS-1:0] product_select;
+
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      product_select[b] = product_valid && product_bin == 5'(b);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_select <= '0;
+      acc_i <= '0;
+      acc_q <= '0;
+    end else begin
+      acc_select <= product_select;
+      if (product_valid) begin
+        acc_i <= product_i;
+        acc_q <= product_q;
+      end
+    end
+  end
+
+  assign busy = phase_valid
+             || address_valid
+             || access_valid
+             || capture_valid
+             || product_valid
+             || acc_select != '0
+             || mem_issued
+             || mem_reading
+             || mem_ack
+             || mem_done;
+
+endmodule
