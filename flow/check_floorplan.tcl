@@ -1,0 +1,264 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set checked_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [stage_db 8_placed]}]
+read_libraries
+read_db $checked_db
+read_constraints $func_sdc
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set passed 0
+set failed 0
+
+proc verdict {name faults} {
+    if {[llength $faults]} {
+        incr ::failed
+        puts "FAIL $name"
+        foreach fault [lrange $faults 0 19] {
+            puts "     $fault"
+        }
+        if {[llength $faults] > 20} {
+            puts "     and [expr {[llength $faults] - 20}] more"
+        }
+    } else {
+        incr ::passed
+        puts "pass $name"
+    }
+}
+
+proc is_macro {inst} {
+    return [expr {[[$inst getMaster] getName] in $::macro_masters}]
+}
+
+# OUTLINE AND UTILIZATION
+# Utilization counts standard cells, scan flops included, and macros over the core.
+set faults {}
+set width [microns [$core dx]]
+set height [microns [$core dy]]
+if {abs($width / $height - $aspect_ratio) > 0.02} {
+    lappend faults [format "core %.2f x %.2f um is not %.2f:1 with the long side south" $width $height $aspect_ratio]
+}
+set cell_total 0.0
+set macro_total 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[is_macro $inst]} {
+        set macro_total [expr {$macro_total + $area}]
+    } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+        set cell_total [expr {$cell_total + $area}]
+    }
+}
+set measured [expr {($cell_total + $macro_total) / ($width * $height)}]
+puts [format "utilization %.3f (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    $measured $cell_total $macro_total [expr {$width * $height}]]
+if {abs($measured - $utilization) > $utilization_tolerance} {
+    lappend faults [format "utilization %.3f is not %.2f within %.2f" $measured $utilization $utilization_tolerance]
+}
+if {abs($macro_total - $macro_area) > 1.0} {
+    lappend faults [format "macro area %.0f um2 differs from the %.0f um2 that sized the core" $macro_total $macro_area]
+}
+verdict "outline and utilization" $faults
+
+# MACROS
+verdict "macro places, orientations and channels" [macro_faults]
+
+# KEEP-OUTS
+# Every macro keeps its halo free of standard cells, under a hard blockage.
+set faults {}
+set halo [dbu $macro_halo]
+set halos {}
+foreach {name master path place orientation} $macro_plan {
+    set box [[find_macro $name] getBBox]
+    set reach [list [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
+                    [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]]
+    lappend halos $name $reach
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 &&
+            [$area xMin] <= [lindex $reach 0] && [$area yMin] <= [lindex $reach 1] &&
+            [$area xMax] >= [lindex $reach 2] && [$area yMax] >= [lindex $reach 3]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        lappend faults "$name has no hard blockage over its halo"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[is_macro $inst] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    foreach {name reach} $halos {
+        lassign $reach x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend faults "[$inst getName] lies in the halo of $name"
+        }
+    }
+}
+verdict "macro keep-outs" $faults
+
+# PINS
+# Sample bus and tone update on the south edge east of the banks, clock and reset between the banks,
+# everything else on the west edge.
+set faults {}
+set bank0 [[find_macro BANK0] getBBox]
+set bank1 [[find_macro BANK1] getBBox]
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set pins [$port getBPins]
+    if {[llength $pins] != 1} {
+        lappend faults "$name has [llength $pins] pins"
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set layer [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer]
+    if {[$box yMin] == [$die yMin]} {
+        set side south
+    } elseif {[$box xMin] == [$die xMin]} {
+        set side west
+    } else {
+        set side other
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    switch -glob -- $name {
+        smp_* -
+        hop_* { set wanted [expr {$side eq "south" && $x > [$bank1 xMax]}] }
+        clk -
+        rst_n { set wanted [expr {$side eq "south" && $x > [$bank0 xMax] && $x < [$bank1 xMin]}] }
+        default { set wanted [expr {$side eq "west"}] }
+    }
+    if {!$wanted} {
+        lappend faults [format "%s is on the %s edge at %.2f um" $name $side [microns $x]]
+    }
+    if {[$layer getName] ni [list $pin_layer_horizontal $pin_layer_vertical]} {
+        lappend faults "$name is on [$layer getName]"
+    }
+}
+verdict "pin sides" $faults
+
+# ROUTING LAYERS
+# Signals stay on Metal1 to Metal5, the supply pins are the TopMetal1 straps, and TopMetal2 stays empty.
+set faults {}
+if {$signal_layers ne "Metal1-Metal5"} {
+    lappend faults "signal layers are $signal_layers"
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+                lappend faults "[$net getName] has a shape on TopMetal2"
+                break
+            }
+        }
+    }
+}
+foreach supply {VDD VSS} {
+    set layers {}
+    foreach pin [[$block findBTerm $supply] getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend layers [[$box getTechLayer] getName]
+        }
+    }
+    if {[lsort -unique $layers] ne "TopMetal1"} {
+        lappend faults "$supply pins are on [lsort -unique $layers]"
+    }
+}
+verdict "routing layers" $faults
+
+# SCAN CHAINS
+# Each chain is traced from scan_in through buffers to scan_out, and must hold flops of its own clock only.
+set faults {}
+set scan_masters [dict values $scan_flops]
+set clock_of [dict create]
+foreach clock [lsort -unique $scan_chain_clocks] {
+    foreach cell [all_registers -clock $clock -cells] {
+        dict lappend clock_of [get_full_name $cell] $clock
+    }
+}
+
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach port [$net getBTerms] {
+            if {[string match {scan_out*} [$port getName]]} { lappend found port [$port getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found flop $inst
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set stitched 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set members {}
+    set end ""
+    while {$net ne "NULL"} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 2} {
+            lappend faults "chain $chain splits or stops after [llength $members] flops"
+            break
+        }
+        lassign $loads kind object
+        if {$kind eq "port"} {
+            set end $object
+            break
+        }
+        lappend members $object
+        set net [[$object findITerm Q] getNet]
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+        lappend faults "chain $chain does not reach scan_out\[$chain\]"
+        continue
+    }
+    set clocks {}
+    foreach inst $members {
+        set name [plain_name $inst]
+        lappend clocks {*}[expr {[dict exists $clock_of $name] ? [dict get $clock_of $name] : "none"}]
+    }
+    set clocks [lsort -unique $clocks]
+    if {$clocks ne [lindex $scan_chain_clocks $chain]} {
+        lappend faults "chain $chain holds flops of $clocks, the SDC gives [lindex $scan_chain_clocks $chain]"
+    }
+    if {[regexp $synchronizer_first_stage [plain_name [lindex $members end]]]} {
+        lappend faults "chain $chain ends on the synchronizer stage [[lindex $members end] getName]"
+    }
+    puts [format "chain %d %-5s %5d flops" $chain $clocks [llength $members]]
+    incr stitched [llength $members]
+}
+set flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $scan_flops $master]} {
+        lappend faults "[$inst getName] is a plain flop"
+    }
+    if {$master in $scan_masters} {
+        incr flops
+        if {[[$inst findITerm SCE] getNet] eq "NULL"} {
+            lappend faults "[$inst getName] has no scan enable"
+        }
+    }
+}
+if {$stitched != $flops} {
+    lappend faults "$stitched of $flops scan flops are on a chain"
+}
+verdict "scan chains" $faults
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+    exit 1
+}

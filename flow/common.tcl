@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# STAGE FILES
+proc stage_db {stage} {
+    return [file join $::build_dir layout $stage.odb]
+}
+
+proc open_stage {stage} {
+    read_libraries
+    read_db [stage_db $stage]
+    read_constraints $::func_sdc
+    source $::kit_platform/setRC.tcl
+    set_routing_layers -signal $::signal_layers
+}
+
+proc save_stage {stage} {
+    write_db [stage_db $stage]
+    write_def [file join $::build_dir layout $stage.def]
+}
+
+# VIEWS
+proc read_libraries {} {
+    read_liberty $::cell_lib
+    foreach master $::macro_masters {
+        read_liberty $::kit_views/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    }
+}
+
+proc read_layout_views {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach master $::macro_masters {
+        read_lef $::kit_views/sg13g2_sram/lef/$master.lef
+    }
+}
+
+# CONSTRAINTS
+# A pattern that matches nothing stops the flow, because the timer would only warn and drop the constraint.
+proc read_constraints {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set options {}
+            set patterns {}
+            for {set index 0} {$index < [llength $args]} {incr index} {
+                set word [lindex $args $index]
+                if {$word in {-filter -of_objects -hsc}} {
+                    lappend options $word [lindex $args [incr index]]
+                } elseif {[string match -* $word]} {
+                    lappend options $word
+                } else {
+                    lappend patterns {*}$word
+                }
+            }
+            if {"-quiet" ni $options} {
+                foreach pattern $patterns {
+                    if {[llength [::loose_QUERY {*}$options $pattern]] == 0} {
+                        error "QUERY $pattern matches nothing"
+                    }
+                }
+            }
+            return [::loose_QUERY {*}$args]
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} {
+        error "$sdc: $message"
+    }
+}
+
+# An unclocked register, a port without a delay or an untimed endpoint stops the flow.
+proc require_constrained {report} {
+    check_setup -verbose > $report
+    if {[file size $report] > 0} {
+        error "timing setup is incomplete, see $report"
+    }
+}
+
+# QUERIES
+proc find_macro {name} {
+    foreach {label master path place orientation} $::macro_plan {
+        if {$label ne $name} continue
+        set pattern "^[join $path {[./]}]\$"
+        set found {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq $master && [regexp $pattern [plain_name $inst]]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            error "macro $name ($master [join $path /]) matches [llength $found] instances"
+        }
+        return [lindex $found 0]
+    }
+    error "macro $name is not in the floorplan table"
+}
+
+# the instance name as the timer spells it, without the database's escapes
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+# MACRO LEGALITY
+# Every macro sits inside the core, flush with its own edge, in its planned orientation, and keeps the
+# channel to every other macro.
+proc macro_faults {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set faults {}
+    set boxes {}
+    foreach {name master path place orientation} $::macro_plan {
+        set inst [find_macro $name]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+        }
+        if {[$inst getOrient] ne $orientation} {
+            lappend faults "$name is [$inst getOrient], planned $orientation"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name leaves the core"
+        }
+        set side [dict get {north yMax south yMin east xMax west xMin} $place]
+        if {[$box $side] != [$core $side]} {
+            lappend faults "$name is not flush with the $place core edge"
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set least [dbu $::macro_channel]
+    foreach {name box} $boxes {
+        foreach {other other_box} $boxes {
+            if {[string compare $name $other] >= 0} continue
+            lassign $box x0 y0 x1 y1
+            lassign $other_box u0 v0 u1 v1
+            set gap [expr {max($u0 - $x1, $x0 - $u1, $v0 - $y1, $y0 - $v1)}]
+            if {$gap < $least} {
+                lappend faults [format "%s and %s are %.2f um apart" $name $other [microns $gap]]
+            }
+        }
+    }
+    return $faults
+}

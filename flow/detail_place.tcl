@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 7_stitch
+
+# PORT BUFFERS AND REPAIR
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [file join $build_dir reports placement.rpt]
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file [file join $build_dir reports placed_power_$net.rpt]
+}
+
+# TIMING
+estimate_parasitics -placement
+require_constrained [file join $build_dir reports detail_place_setup.rpt]
+set timing_report [file join $build_dir reports placed_timing.rpt]
+report_worst_slack -max > $timing_report
+report_tns >> $timing_report
+report_worst_slack -min >> $timing_report
+report_checks -path_delay max -group_path_count 20 -format end >> $timing_report
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_design_area >> $timing_report
+
+save_stage 8_placed

@@ -1,0 +1,73 @@
+# DESIGN
+set design demod
+set build_dir $::env(FLOW_BUILD)
+set netlist $::env(FLOW_NETLIST)
+set func_sdc constraints/demod_func.sdc
+set shift_sdc constraints/demod_shift.sdc
+set thread_count $::env(THREADS)
+
+# KIT
+set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit_views/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_views/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set site CoreSite
+
+# FLOORPLAN
+# The core is sized from the standard-cell estimate and the macros at the starting utilization.
+set cell_area 600000.0                  ;# um2, standard cells with scan flops
+set macro_area 526984.0                 ;# um2, eight SRAMs from their LEF outlines
+set utilization 0.48
+set utilization_tolerance 0.02          ;# measured utilization may differ by this much
+set aspect_ratio 1.6                    ;# width over height, long side south
+set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect_ratio)}]
+set core_width [expr {$core_height * $aspect_ratio}]
+set core_margin 10.0                    ;# um from die edge to core on every side
+
+# MACROS
+set macro_channel 40.0                  ;# um, least gap between two macros
+set macro_halo 10.0                     ;# um of placement keep-out around every macro
+# name  master  instance path  place  orientation
+set macro_plan {
+    TT0   RM_IHPSG13_1P_256x32_c2_bm_bist  {u_lane0 u_table u_macro}          north  R0
+    TT1   RM_IHPSG13_1P_256x32_c2_bm_bist  {u_lane1 u_table u_macro}          north  R0
+    TT2   RM_IHPSG13_1P_256x32_c2_bm_bist  {u_lane2 u_table u_macro}          north  R0
+    TT3   RM_IHPSG13_1P_256x32_c2_bm_bist  {u_lane3 u_table u_macro}          north  R0
+    BANK0 RM_IHPSG13_1P_256x64_c2_bm_bist  {u_bank_ctrl u_bank0 u_macro}      south  MX
+    BANK1 RM_IHPSG13_1P_256x64_c2_bm_bist  {u_bank_ctrl u_bank1 u_macro}      south  MX
+    SB    RM_IHPSG13_1P_256x64_c2_bm_bist  {u_sample_buffer u_ram u_macro}    east   MX
+    BL    RM_IHPSG13_1P_256x32_c2_bm_bist  {u_window_close u_baseline u_macro} west  R0
+}
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_corner_keepout 20.0             ;# um free of pins at each die corner
+
+# POWER GRID
+set rail_width 0.44                     ;# um, Metal1 followpins as drawn by the kit's cells
+set strap_width 4.0                     ;# um, TopMetal1, vertical, also the block's supply pins
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0               ;# um, Metal5, horizontal, across the SRAMs' Metal4 supply pins
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers Metal1-Metal5
+
+# SCAN
+# Swapped in place, pin for pin, with SCD and SCE added.
+set scan_flops {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_chain_count 8
+set scan_band_height 18.9               ;# um, five rows of flops taken in one sweep
+set scan_chain_clocks {clk clk clk clk clk clk clk pclk}   ;# chain 7 on pclk, as the SDC says
+set synchronizer_first_stage {[./]meta(\$|$)}              ;# first flop of every synchronizer wrapper
