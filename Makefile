@@ -1,5 +1,5 @@
 TOP := demod
-PARAMETERS ?= BINS=28
+PARAMETERS ?= BINS=24
 THREADS ?= 4
 BUILD ?= build/flow
 RTL_SOURCES ?= $(wildcard rtl/*.sv)
@@ -109,3 +109,4 @@ check: $(LAYOUT)/8_placed.odb
 
 clean:
 	rm -rf $(BUILD)/synth $(LAYOUT) $(SUMS) $(LOGS) $(REPORTS) $(BUILD)/placed.png
+include tools/sim.mk

@@ -47,8 +47,8 @@ Result stream
 -------------
 
 The stream never holds up the engine. The consumer must take a receiver's
-``P`` = ceil(``BINS``/2) beats within 32 × ``S`` cycles, where ``S`` is the schedule length; at 28 bins and 7
-slots ``res_tready`` may stay low for up to 210 cycles at a time. Beyond that,
+``P`` = ceil(``BINS``/2) beats within 32 × ``S`` cycles, where ``S`` is the schedule length. At 24 bins and 6
+slots ``res_tready`` may stay low for up to 180 cycles at a time. Beyond that,
 whole windows are cut short or dropped, and ``DROPS`` counts the loss. A packet
 shorter than 16 × ``P`` beats is a damaged window and must be discarded.
 

@@ -286,8 +286,8 @@ than 16 × ``P`` beats is a damaged window.
 A receiver's ``P`` beats are produced in a burst of about ``2P`` cycles, and
 bursts start at least 32 × ``S`` cycles apart. No beat is dropped while
 ``res_tready`` is high in at least ``P`` of every 32 × ``S`` consecutive
-cycles. At 28 bins and 7 slots, ``res_tready`` may so stay low for
-up to 210 cycles at a time.
+cycles. At 24 bins and 6 slots, ``res_tready`` may so stay low for
+up to 180 cycles at a time.
 
 Tone hopping
 ------------

@@ -27,8 +27,9 @@ Numbers
      - 48 MHz, 20.833 ns
      - asynchronous to ``clk``
    * - Bins per receiver (``BINS``)
-     - 28 (24 to 30 accepted)
-     - 16 drive, 4 stylus, ``BINS``-20 listen
+     - 24 (24 to 30 accepted)
+     - 16 drive, 4 stylus, ``BINS``-20 listen; chosen from the trial
+       synthesis (see Size)
    * - Slots a sample
      - ceil(``BINS``/4), at most 8
      - four lanes a slot
@@ -169,10 +170,22 @@ With the bins in ascending order across the slots, a pair is spilled about two
 cycles after the previous one, so slot ``s`` of the next receiver's first
 sample waits about ``4s`` cycles for its bins. At 30 bins and 8 slots the last
 slot lands about 28 cycles after the first, which gives about 284 cycles a
-receiver against the 288 available (4,608 / 16). At 28 bins and 7 slots a
-receiver takes about 250 cycles. The bench figure ``vector_cycles`` (cycles from
+receiver against the 288 available (4,608 / 16). At 24 bins and 6 slots a
+receiver takes about 220 cycles. The bench figure ``vector_cycles`` (cycles from
 a window's last sample beat to its ``res_tlast``, divided by 32) must stay at
 or below 144.
+
+Size
+----
+
+``BINS`` sizes the register file and most of the area. The first synthesis at
+28 bins gave 51,240 logic cells (buffers and ties aside) and 8,486 registers,
+against the sheet's estimate of about 31,000 cells. At 24 bins it gave 46,458
+cells, which is the nearest to the estimate that the accepted range allows, so
+``BINS`` is 24: 16 drive, 4 stylus and 4 listen bins, in six slots. The estimate
+left out the register-map storage (schedule, three frequency tables,
+thresholds), the 17-entry result FIFO and the hop sums, which together take
+about 19,000 cells. The runs record has the counts.
 
 Clocks
 ------

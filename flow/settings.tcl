@@ -17,7 +17,7 @@ set site CoreSite
 
 # FLOORPLAN
 # The core is sized from the standard-cell estimate and the macros at the starting utilization.
-set cell_area 600000.0                  ;# um2, standard cells with scan flops
+set cell_area 940000.0                  ;# um2, standard cells with scan flops, placed at 24 bins
 set macro_area 526984.0                 ;# um2, eight SRAMs from their LEF outlines
 set utilization 0.48
 set utilization_tolerance 0.02          ;# measured utilization may differ by this much

@@ -1,6 +1,6 @@
 // Touch and stylus demodulator for a 16 x 16 electrode panel.
 module demod #(
-  parameter int BINS = 28
+  parameter int BINS = 24
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,
