@@ -44,7 +44,7 @@ corner with 5% derates; hold is the worst hold slack at the same stage.
      -
      - 939,841
    * - 02_placed B
-     - this commit
+     - 3e32b26
      - detailed placement
      - -0.52
      - -5.10
