@@ -275,6 +275,13 @@ module csr #(
     end
   end
 
+  // The last exchange of a hop step reaches the table in the first cycle in which frame_active can be low.
+  // A FREQ write accepted in that cycle is written one edge later, so the two never meet.
+  exchange_apart: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(xchg_valid && write_frequency)
+  );
+
   // STATUS
   // An event in the clearing cycle leaves its bit set.
   always_ff @(posedge clk or negedge rst_n) begin

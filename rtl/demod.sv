@@ -68,12 +68,14 @@ module demod #(
   logic       root_enable;
   logic       root_enable_next;
   logic       beat_pending;
+  logic       strobe_pending;
   logic       engine_busy;
   logic       buffer_busy;
   logic [3:0] lane_busy;
   logic       bank_busy;
   logic       close_busy;
   logic       result_busy;
+  logic       hop_busy;
   logic       req_pending;
   logic       mem_req;
 
@@ -87,7 +89,7 @@ module demod #(
                          || result_busy
                          || req_pending
                          || mem_req
-                         || hop_valid;
+                         || hop_busy;
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
@@ -187,6 +189,7 @@ module demod #(
   logic [3:0]           xchg_tone;
   logic [4:0]           xchg_bin;
   logic                 frame_active;
+  logic                 frame_locked;
   logic                 ev_overflow;
   logic                 ev_drop_beat;
   logic                 ev_drop_window;
@@ -195,6 +198,9 @@ module demod #(
   logic [15:0]          ev_stale;
   logic [15:0]          ev_blocked;
   logic                 hop_done;
+
+  // A frame counts as running from the cycle after its strobe reaches the pins.
+  assign frame_locked = frame_active || strobe_pending;
 
   csr #(
     .BINS (BINS)
@@ -227,7 +233,7 @@ module demod #(
     .xchg_valid         (xchg_valid),
     .xchg_tone          (xchg_tone),
     .xchg_bin           (xchg_bin),
-    .frame_active       (frame_active),
+    .frame_active       (frame_locked),
     .ev_overflow        (ev_overflow),
     .ev_drop_beat       (ev_drop_beat),
     .ev_drop_window     (ev_drop_window),
@@ -282,7 +288,8 @@ module demod #(
     .freq_frame         (freq_frame),
     .ev_strobe_in_frame (ev_strobe_in_frame),
     .ev_overrun         (ev_overrun),
-    .beat_pending       (beat_pending)
+    .beat_pending       (beat_pending),
+    .strobe_pending     (strobe_pending)
   );
 
   // SAMPLE BUFFER
@@ -612,7 +619,8 @@ module demod #(
     .hop_tone      (hop_tone),
     .hop_freq      (hop_freq),
     .ev_stale      (ev_stale),
-    .ev_blocked    (ev_blocked)
+    .ev_blocked    (ev_blocked),
+    .busy          (hop_busy)
   );
 
   // SCAN

@@ -31,7 +31,9 @@ module hop_monitor #(
 
   // STATUS
   output logic [15:0]           ev_stale,
-  output logic [15:0]           ev_blocked
+  output logic [15:0]           ev_blocked,
+
+  output logic                  busy            // exchanges in the delay line
 );
 
   localparam int LISTEN = BINS - 20;
@@ -141,17 +143,55 @@ module hop_monitor #(
     end
   end
 
-  // EXCHANGE STATE PER BIN
-  logic [SUMS-1:0]      waiting;          // beat sent, next frame not yet started
-  logic [SUMS-1:0]      changed;
-  logic [SUMS-1:0][3:0] active_from;
-  logic [SUMS-1:0]      beat_bins;        // bins of the beat on the port this cycle
-  logic [SUMS-1:0][3:0] distance;         // active_from minus the stepped frame
-  logic [SUMS-1:0]      not_before;       // active from the stepped frame or later
-  logic [SUMS-1:0]      after;            // active from a frame after the stepped one
+  // EXCHANGE DELAY
+  // A strobe at the pins in cycle T reaches the staging register in T+2, where start copies the table at
+  // the end of the cycle, and frame_start follows in T+3. A hop_valid beat in cycle H is stage 0 of this
+  // line in H, stage 2 writes the next table for H+3 and stage 3 sets the waiting flag for H+4. Both
+  // therefore see the beat exactly when H < T, and a beat in the strobe's own cycle waits for the next
+  // frame, as at the ports.
   logic                 exchange;
   logic [3:0]           tone;
   logic [3:0]           best_index;
+  logic [3:0]           delayed_valid;
+  logic [3:0][3:0]      delayed_tone;
+  logic [3:0][3:0]      delayed_listen;
+  logic [3:0][SUMS-1:0] named;            // bins of each stage
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delayed_valid  <= '0;
+      delayed_tone   <= '0;
+      delayed_listen <= '0;
+    end else begin
+      delayed_valid  <= {delayed_valid[2:0], exchange};
+      delayed_tone   <= {delayed_tone[2:0], exchange ? tone : 4'd0};
+      delayed_listen <= {delayed_listen[2:0], exchange ? best_index : 4'd0};
+    end
+  end
+
+  assign xchg_valid = delayed_valid[2];
+  assign xchg_tone  = delayed_tone[2];
+  assign xchg_bin   = delayed_valid[2] ? 5'd20 + {1'b0, delayed_listen[2]} : 5'd0;
+  assign busy       = delayed_valid != '0;
+
+  // BINS IN THE LINE
+  always_comb begin
+    for (int stage = 0; stage < 4; stage++) begin
+      for (int index = 0; index < SUMS; index++) begin
+        named[stage][index] = delayed_valid[stage]
+                           && (index == int'(delayed_tone[stage]) || index == 16 + int'(delayed_listen[stage]));
+      end
+    end
+  end
+
+  // EXCHANGE STATE PER BIN
+  logic [SUMS-1:0]      waiting;          // beat sent, next frame not yet started
+  logic [SUMS-1:0]      claimed;          // waiting or still in the delay line
+  logic [SUMS-1:0]      changed;
+  logic [SUMS-1:0][3:0] active_from;
+  logic [SUMS-1:0][3:0] distance;         // active_from minus the stepped frame
+  logic [SUMS-1:0]      not_before;       // active from the stepped frame or later
+  logic [SUMS-1:0]      after;            // active from a frame after the stepped one
 
   always_comb begin
     for (int index = 0; index < SUMS; index++) begin
@@ -160,6 +200,10 @@ module hop_monitor #(
       after[index]      = not_before[index] && distance[index] != 4'd0;
     end
   end
+
+  // The hop step counts the delay line as waiting, so that a bin chosen earlier in the step is excluded at
+  // once.
+  assign claimed = waiting | named[0] | named[1] | named[2] | named[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,14 +216,14 @@ module hop_monitor #(
           changed[index] <= 1'b0;
         end
 
-        // A beat in the same cycle as frame_start waits for the next frame.
-        if (frame_start && waiting[index] && !beat_bins[index]) begin
+        if (frame_start && waiting[index]) begin
           waiting[index]     <= 1'b0;
           changed[index]     <= 1'b1;
           active_from[index] <= started;
         end
 
-        if (exchange && (index == int'(tone) || index == 16 + int'(best_index))) begin
+        // an arrival at the frame_start edge waits for the next frame
+        if (named[3][index]) begin
           waiting[index] <= 1'b1;
         end
       end
@@ -194,7 +238,7 @@ module hop_monitor #(
       eligible <= '0;
     end else begin
       for (int listen = 0; listen < LISTEN; listen++) begin
-        eligible[listen] <= bin_scheduled[20 + listen] && !waiting[16 + listen] && !after[16 + listen];
+        eligible[listen] <= bin_scheduled[20 + listen] && !claimed[16 + listen] && !after[16 + listen];
       end
     end
   end
@@ -334,7 +378,7 @@ module hop_monitor #(
       if (phase == 2'd0) begin
         tone_sum       <= sums[tone];
         tone_threshold <= thresh[tone];
-        tone_exempt    <= waiting[{1'b0, tone}] || not_before[{1'b0, tone}];
+        tone_exempt    <= claimed[{1'b0, tone}] || not_before[{1'b0, tone}];
         tone_scheduled <= bin_scheduled[{1'b0, tone}];
       end
       if (phase == 2'd1) begin
@@ -360,10 +404,6 @@ module hop_monitor #(
       hop_valid  <= 1'b0;
       hop_tone   <= '0;
       hop_freq   <= '0;
-      xchg_valid <= 1'b0;
-      xchg_tone  <= '0;
-      xchg_bin   <= '0;
-      beat_bins  <= '0;
       ev_stale   <= '0;
       ev_blocked <= '0;
       hop_done   <= 1'b0;
@@ -371,16 +411,16 @@ module hop_monitor #(
       hop_valid  <= exchange;
       hop_tone   <= exchange ? tone : 4'd0;
       hop_freq   <= exchange ? listen_frequency : 10'd0;
-      xchg_valid <= exchange;
-      xchg_tone  <= exchange ? tone : 4'd0;
-      xchg_bin   <= exchange ? 5'd20 + {1'b0, best_index} : 5'd0;
       ev_stale   <= exchange ? (16'd1 << tone) : 16'd0;
       ev_blocked <= (decide && tone_tested && !best_valid) ? (16'd1 << tone) : 16'd0;
       hop_done   <= finish;
-      for (int index = 0; index < SUMS; index++) begin
-        beat_bins[index] <= exchange && (index == int'(tone) || index == 16 + int'(best_index));
-      end
     end
   end
+
+  // ASSERTIONS
+  exchange_unclaimed: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(exchange && (claimed[{1'b0, tone}] || claimed[5'd16 + {1'b0, best_index}]))
+  );
 
 endmodule

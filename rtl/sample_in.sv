@@ -40,7 +40,8 @@ module sample_in #(
   // STATUS
   output logic                  ev_strobe_in_frame,
   output logic                  ev_overrun,
-  output logic                  beat_pending    // a beat in the pin or staging registers
+  output logic                  beat_pending,   // a beat in the pin or staging registers
+  output logic                  strobe_pending  // a frame strobe on its way to frame_start
 );
 
   // PIN REGISTERS
@@ -212,5 +213,12 @@ module sample_in #(
   end
 
   assign beat_pending = pin_valid || stage_valid || write_valid;
+
+  // FRAME STROBE IN FLIGHT
+  // The frame copies the next frequency table two edges after its strobe reaches the pins, and the
+  // engine counts it as running one edge later still. Locked writes are refused over that gap, so that
+  // a write is either refused or used by the frame.
+  assign strobe_pending = ctrl_enable && ((pin_valid && pin_frame) || (stage_valid && stage_frame))
+                          || frame_start;
 
 endmodule
