@@ -68,7 +68,8 @@
       "+test=overflow +case=hop",
       "+test=reset_clk +case=short",
       "+test=reset_pclk +case=short",
-      "+test=apb_rules +case=short"
+      "+test=apb_rules +case=short",
+      "+test=hop_edge +case=hop_edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -129,7 +129,8 @@ bench runs are named as in ``design.json``.
      - moderate
      - Each exchange takes effect at the first strobe after its own beat; a
        beat in the strobe's cycle waits for the next strobe.
-     - ``hop``
+     - ``hop_edge``: the next frame's strobe one cycle before, in the cycle of,
+       and after each of two hop beats
 
 Checked and found sound in the first review: macro sizes and total macro area
 (526,984 um²), the standard-cell estimate against the core at 48%, macro rows,

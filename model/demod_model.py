@@ -11,7 +11,8 @@ VECTOR_CYCLES = 144
 
 # Frames in a case either follow in the next vector slot or after a long idle.
 # The hop step of a frame ends after a back-to-back successor has started and
-# before the frame after that, or within the long idle.
+# before the frame after that, or within the long idle. A case may instead
+# start a frame inside the hop step, after a given number of its hop beats.
 BACK_TO_BACK_GAP = VECTOR_CYCLES
 SETTLED_GAP = VECTOR_CYCLES + 10000
 
@@ -210,6 +211,7 @@ class Demodulator:
         self.exchanges = []
         self.collecting = None
         self.pending = None
+        self.split = None
         self.started = 0
         self.next_slot = 0
         self.slot_time = 0
@@ -310,6 +312,8 @@ class Demodulator:
         if self.slot_beats:
             raise TimingError("an idle item may only come between vectors")
         self.next_slot += cycles
+        if self.pending is not None and self.next_slot - self.pending.last_time >= SETTLED_GAP:
+            self.hop_step(self.pending)
 
     def beat(self, data, strobe=False):
         if self.slot_beats == 0:
@@ -344,9 +348,17 @@ class Demodulator:
         if self.pending is not None:
             self.hop_step(self.pending)
 
+    def start_in_hop_step(self, beats_before):
+        # The next frame starts inside the pending frame's hop step, after that many of its hop beats.
+        self.split = beats_before
+
     def start_frame(self):
         previous = self.pending
-        if previous is not None:
+        split = self.split
+        self.split = None
+        if previous is None and split is not None:
+            raise TimingError("no hop step is pending for the frame to start in")
+        if previous is not None and split is None:
             gap = self.slot_time - previous.last_time
             if gap >= SETTLED_GAP:
                 self.hop_step(previous)
@@ -360,9 +372,24 @@ class Demodulator:
             for lane, (valid, number) in enumerate(sched_lanes(self.sched[slot])):
                 if valid:
                     schedule.append((slot, lane, number))
-        self.collecting = Frame(self.started, list(self.freq), config, schedule, self.slot_time)
-        self.frame_tables.append(self.collecting.table)
+        table = list(self.freq)
         self.activate(self.started)
+
+        # SPLIT HOP STEP
+        # Its decisions do not depend on where the frame starts, only which exchanges the frame uses.
+        if previous is not None and split is not None:
+            made = len(self.exchanges)
+            self.hop_step(previous)
+            early = self.exchanges[made:made + split]
+            if len(early) != split:
+                raise TimingError(f"the hop step made {len(self.exchanges) - made} exchanges, not {split}")
+            for exchange in early:
+                table[exchange.tone], table[exchange.listen] = table[exchange.listen], table[exchange.tone]
+                exchange.active_from = self.started
+            previous = None
+
+        self.collecting = Frame(self.started, table, config, schedule, self.slot_time)
+        self.frame_tables.append(table)
         self.started += 1
 
         if previous is not None:

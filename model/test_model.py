@@ -218,6 +218,24 @@ class Timing(unittest.TestCase):
         model.finish()
         self.assertEqual([table[0] for table in model.frame_tables], [5, 9])
 
+    def test_start_in_hop_step(self):
+        # An exchange used from frame 1 lets tone 0 hop back in frame 2's step.
+        for before, code, hops in ((0, 5, [(0, 9)]), (1, 9, [(0, 9), (0, 5)])):
+            model = self.frame_model()
+            self.send_frame(model)
+            model.start_in_hop_step(before)
+            self.send_frame(model)
+            self.send_frame(model)
+            model.finish()
+            self.assertEqual([table[0] for table in model.frame_tables], [5, code, 9])
+            self.assertEqual(model.hops, hops)
+
+        model = self.frame_model()
+        self.send_frame(model)
+        model.start_in_hop_step(2)
+        with self.assertRaises(TimingError):
+            self.send_frame(model)
+
     def test_gap_outside_rules(self):
         model = self.frame_model()
         self.send_frame(model)

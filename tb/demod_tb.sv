@@ -10,6 +10,7 @@ module demod_tb;
   localparam int FINAL_DEPTH  = 1024;
   localparam int WINDOW_DEPTH = 2048;
   localparam int PACKET_DEPTH = 256;
+  localparam int OUTCOMES     = 3;
 
   // ITEM KINDS
   localparam logic [7:0] WRITE         = 8'h01;
@@ -101,6 +102,7 @@ module demod_tb;
   logic [63:0] expected_results [0:RESULT_DEPTH-1];
   logic [15:0] expected_hops [0:HOP_DEPTH-1];
   logic [63:0] final_items [0:FINAL_DEPTH-1];
+  logic [63:0] outcome_results [0:OUTCOMES*PACKET_DEPTH-1];   // second frame of hop_edge, by exchanges used
   int          setup_count = 0;
   int          beat_count = 0;
   int          result_count = 0;
@@ -124,6 +126,11 @@ module demod_tb;
   longint      window_last_sample [0:WINDOW_DEPTH-1];
   int          inject_strobe_beat = -1;
   bit          strobe_injected = 1'b0;
+  int          beat_limit = 0;
+  int          edge_item = -1;                // first beat item of the later frame
+  longint      edge_delay = -1;               // its cycle after the earlier frame's last beat
+  longint      edge_cycle = -1;
+  longint      earlier_end = -1;
 
   // RESULT MONITOR
   bit          allow_drops = 1'b0;
@@ -135,6 +142,7 @@ module demod_tb;
   int          window_received [0:WINDOW_DEPTH-1];
   longint      worst_latency = 0;
   int          hop_index = 0;
+  longint      hop_cycle [0:HOP_DEPTH-1];
 
   // STREAM CONSUMER
   int          ready_mode = READY_ALWAYS;
@@ -279,6 +287,12 @@ module demod_tb;
       fail($sformatf("case %s: BINS %0d and P %0d do not agree", case_name, bin_count, receiver_beats));
     else if (window_count * window_beats != result_count || window_count > WINDOW_DEPTH)
       fail($sformatf("case %s: %0d result beats do not make %0d windows", case_name, result_count, window_count));
+
+    if (test_name == "hop_edge" && errors == 0) begin
+      $readmemh({folder, "/results_none.mem"}, outcome_results, 0, window_beats - 1);
+      $readmemh({folder, "/results_first.mem"}, outcome_results, PACKET_DEPTH, PACKET_DEPTH + window_beats - 1);
+      $readmemh({folder, "/results_both.mem"}, outcome_results, 2 * PACKET_DEPTH, 2 * PACKET_DEPTH + window_beats - 1);
+    end
   endtask
 
   // The watchdog allows three times the stream's length and the case's register traffic.
@@ -377,6 +391,27 @@ module demod_tb;
     apb_paddr   = '0;
     apb_pwdata  = '0;
   endfunction
+
+  task automatic apb_chain(input bit write [16], input logic [12:0] address [16], input logic [31:0] data [16],
+                           output logic [31:0] read_data [16], output bit error [16]);
+    @(negedge pclk);
+    for (int index = 0; index < 16; index++) begin
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = write[index];
+      apb_paddr   = address[index];
+      apb_pwdata  = write[index] ? data[index] : 32'h0;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      do
+        @(posedge pclk);
+      while (!apb_pready);
+      read_data[index] = apb_prdata;
+      error[index]     = apb_pslverr;
+      @(negedge pclk);
+    end
+    apb_bus_idle();
+  endtask
 
   task automatic apb_access(input bit write, input logic [12:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error);
@@ -537,10 +572,11 @@ module demod_tb;
 
     samples_done     = 1'b0;
     items_sent = 0;
+    edge_cycle = -1;
     @(negedge clk);
     slot_start = cycle;
 
-    for (int index = 0; index < beat_count && !samples_abort; index++) begin
+    for (int index = 0; index < beat_limit && !samples_abort; index++) begin
       item = beat_items[index];
       items_sent = index + 1;
 
@@ -549,11 +585,17 @@ module demod_tb;
         continue;
       end
 
+      if (index == edge_item && edge_delay >= 0)
+        slot_start = earlier_end + edge_delay;
       if (vector_beat == 0)
         while (cycle < slot_start && !samples_abort)
           @(negedge clk);
       if (samples_abort)
         break;
+      if (index == edge_item)
+        edge_cycle = cycle;
+      if (index == edge_item - 1)
+        earlier_end = cycle;
 
       frame_bit = item[40];
       if (!collecting && item[40] && shadow_of(CTRL)[0]) begin
@@ -718,8 +760,11 @@ module demod_tb;
   always @(posedge clk) begin
     if (armed && res_tvalid && res_tready)
       take_result(res_tdata, res_tlast);
-    if (armed && hop_valid)
+    if (armed && hop_valid) begin
+      if (hop_index < HOP_DEPTH)
+        hop_cycle[hop_index] = cycle;
       take_hop(hop_tone, hop_freq);
+    end
   end
 
   // RUN STEPS
@@ -762,6 +807,26 @@ module demod_tb;
     repeat (3) @(negedge pclk);
     apb_abort = 1'b0;
     presetn   = 1'b1;
+  endtask
+
+  // Starts a baseline write of the word's own value and pulses presetn for 1 ns at the given time into its
+  // access phase. Returns at the falling pclk edge at which the next transfer may start.
+  task automatic pclk_pulse_during(input logic [12:0] address, input real delay);
+    background_done = 1'b0;
+    fork
+      background_access(1'b1, address, shadow_of(address));
+    join_none
+    wait (apb_psel && apb_penable);
+    #(delay);
+    apb_abort = 1'b1;
+    presetn   = 1'b0;
+    #1.0;
+    presetn = 1'b1;
+    if (!background_done)
+      apb_bus_idle();
+    wait (background_done);
+    apb_abort = 1'b0;
+    @(negedge pclk);
   endtask
 
   // A non-zero baseline word that the case wrote, from the last receiver down; THRESH[0] if there is none.
@@ -937,6 +1002,7 @@ module demod_tb;
     logic [12:0] probe_word;
     bit          error;
     bit          completed;
+    int          pulses;
 
     check_info();
     apply_setup(1'b0);
@@ -964,6 +1030,22 @@ module demod_tb;
     write_register(THRESH + 13'd60, threshold);
     check_register(cut_word, shadow_of(cut_word));
 
+    // SHORT PULSES UNTIL THE LAST WINDOW
+    // A baseline write waits while a close reads the baseline memory, so the clk side can still hold
+    // the cut write when the pclk side is ready again. Each pulse comes 30 to 32 ns into the access
+    // phase, just after the clk side has taken the write, and the closes shift under them.
+    pulses = 0;
+    while (expected_window < window_count && pulses < 1000) begin
+      pclk_pulse_during(cut_word, 30.0 + 1.0 * (pulses % 3));
+      apb_phases(1'b0, probe_word, 32'h0, data, error, completed);
+      if (error || data !== shadow_of(probe_word))
+        fail($sformatf("first read after presetn pulse %0d of %h gave %h (pslverr %b), expected %h",
+                       pulses, probe_word, data, error, shadow_of(probe_word)));
+      pulses++;
+    end
+    $display("%0d presetn pulses", pulses);
+    check_register(cut_word, shadow_of(cut_word));
+
     wait_case_end();
     apply_final();
     check_case_end();
@@ -971,6 +1053,11 @@ module demod_tb;
 
   task automatic run_apb_rules();
     logic [12:0] unmapped [9];
+    bit          chain_write [16];
+    logic [12:0] chain_address [16];
+    logic [31:0] chain_data [16];
+    logic [31:0] chain_read [16];
+    bit          chain_error [16];
     logic [31:0] saved;
     logic [12:0] tone_word;
     logic [12:0] baseline_word;
@@ -1006,6 +1093,31 @@ module demod_tb;
     write_register(FREQ + 13'(4 * (bin_count - 1)), 32'hFFFF_FC00 | (saved ^ 32'h2AA));
     check_register(FREQ + 13'(4 * (bin_count - 1)), saved ^ 32'h2AA);
     write_register(FREQ + 13'(4 * (bin_count - 1)), saved);
+
+    // BACK-TO-BACK TRANSFERS
+    // Each setup phase follows the previous access phase without an idle cycle.
+    for (int tone = 0; tone < 8; tone++) begin
+      chain_write[2 * tone]       = 1'b1;
+      chain_address[2 * tone]     = THRESH + 13'(4 * tone);
+      chain_data[2 * tone]        = 32'h1357_9BDF ^ (32'h0101_0101 * tone);
+      chain_write[2 * tone + 1]   = 1'b0;
+      chain_address[2 * tone + 1] = tone % 2 == 0 ? THRESH + 13'(4 * tone) : INFO;
+      chain_data[2 * tone + 1]    = '0;
+    end
+    shadow[int'(INFO) / 4] = 32'(bin_count);
+    apb_chain(chain_write, chain_address, chain_data, chain_read, chain_error);
+    for (int index = 0; index < 16; index++) begin
+      if (chain_error[index])
+        fail($sformatf("back-to-back transfer %0d to %h refused", index, chain_address[index]));
+      else if (chain_write[index])
+        shadow_write(chain_address[index], chain_data[index]);
+      else if (chain_read[index] !== shadow_of(chain_address[index]))
+        fail($sformatf("back-to-back read %0d of %h gave %h, expected %h", index, chain_address[index],
+                       chain_read[index], shadow_of(chain_address[index])));
+    end
+    for (int tone = 0; tone < 8; tone++)
+      write_register(THRESH + 13'(4 * tone), 32'hFFFF_FFFF);
+    check_shadow_registers();
 
     // REFUSED DURING A FRAME
     ready_mode         = READY_GENTLE;
@@ -1061,6 +1173,79 @@ module demod_tb;
       check_register(TONE + 13'(lane * 1024 + 20), shadow_of(TONE + 13'(lane * 1024 + 20)));
   endtask
 
+  // Pulses rst_n alone and loads the registers again. The tone tables and baselines must survive.
+  task automatic restart_clk_domain();
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_monitor();
+    shadow_reset_registers();
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (20) @(negedge pclk);
+    apply_setup(1'b1);
+  endtask
+
+  // The case holds two frames. The first pass sends the earlier one alone and measures its two hop beats
+  // from its last beat. Each later pass repeats it after a clk reset and starts the later frame at one
+  // cycle around those beats. An exchange is used by the later frame only if its beat came in an
+  // earlier cycle than that frame's first beat.
+  task automatic run_hop_edge();
+    longint offsets [4];
+    int     intended;
+    int     used;
+
+    check_info();
+    if (hop_count != 2) begin
+      fail($sformatf("case %s has %0d hop beats, the edge run needs two", case_name, hop_count));
+      return;
+    end
+    for (int index = beat_count - 1; index > 0 && edge_item < 0; index--)
+      if (beat_items[index][47:44] != IDLE && beat_items[index][40])
+        edge_item = index;
+    apply_setup(1'b0);
+    ready_mode = READY_GENTLE;
+
+    // EARLIER FRAME ALONE
+    beat_limit   = edge_item;
+    window_count = 1;
+    start_samples();
+    wait (samples_done);
+    wait (expected_window >= 1 && hop_index >= hop_count);
+    wait_frames_ended();
+    check_case_end();
+    offsets[0] = hop_cycle[0] - earlier_end - 1;
+    offsets[1] = hop_cycle[0] - earlier_end;
+    offsets[2] = hop_cycle[1] - earlier_end;
+    offsets[3] = hop_cycle[1] - earlier_end + 1;
+    $display("hop beats %0d and %0d cycles after the earlier frame's last beat", offsets[1], offsets[2]);
+
+    // LATER FRAME AROUND THE HOP BEATS
+    for (int pass = 0; pass < 4; pass++) begin
+      restart_clk_domain();
+      beat_limit   = beat_count;
+      window_count = 2;
+      edge_delay   = offsets[pass];
+      intended     = pass < 2 ? 0 : pass - 1;
+      start_samples();
+      wait (edge_cycle >= 0 && hop_index >= hop_count);
+
+      used = 0;
+      for (int hop = 0; hop < hop_count; hop++)
+        if (hop_cycle[hop] < edge_cycle)
+          used++;
+      $display("later frame %0d cycles after the earlier one, hop beats at %0d and %0d: %0d exchanges used",
+               edge_cycle - earlier_end, hop_cycle[0] - earlier_end, hop_cycle[1] - earlier_end, used);
+      if (used != intended)
+        fail($sformatf("hop beats moved, so the later frame came after %0d of them instead of %0d", used, intended));
+      for (int beat = 0; beat < window_beats; beat++)
+        expected_results[window_beats + beat] = outcome_results[used * PACKET_DEPTH + beat];
+
+      wait_case_end();
+      apply_final();
+      check_case_end();
+    end
+  endtask
+
   // MAIN
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -1074,7 +1259,11 @@ module demod_tb;
     end
     reset_monitor();
     load_case();
-    arm_watchdog(test_name == "reset_clk" ? 2 : 1, test_name == "idle_start" ? setup_count + 200 : 400);
+    beat_limit = beat_count;
+    if (test_name == "hop_edge")
+      arm_watchdog(5, 1200);
+    else
+      arm_watchdog(test_name == "reset_clk" ? 2 : 1, test_name == "idle_start" ? setup_count + 200 : 400);
     $display("test %s, case %s: BINS %0d, %0d windows, %0d hop beats, clk period %0.3f ns",
              test_name, case_name, bin_count, window_count, hop_count, clk_period);
     reset_both();
@@ -1090,6 +1279,8 @@ module demod_tb;
         run_reset_pclk();
       else if (test_name == "apb_rules")
         run_apb_rules();
+      else if (test_name == "hop_edge")
+        run_hop_edge();
       else if (test_name inside {"workload", "short", "long", "saturate", "hop", "twice"})
         run_case();
       else
