@@ -7,7 +7,7 @@ BENCH_THREADS ?= 2
 
 # One run for each test:case pair.
 BENCH_RUNS := workload:workload short:short long:long saturate:saturate hop:hop twice:twice \
-	idle_start:idle_start overflow:hop reset_clk:short reset_pclk:short apb_rules:short
+	idle_start:idle_start overflow:hop reset_clk:short reset_pclk:short apb_rules:short hop_edge:hop_edge
 
 # The kit's own models stand in for the cells and SRAM macros that the RTL instantiates.
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
