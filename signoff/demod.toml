@@ -14,14 +14,68 @@ sdc = ["constraints/demod_func.sdc"]
 name = "shift"
 sdc = ["constraints/demod_shift.sdc"]
 
+# The core is about 3 mm2 with its fill cells, where the kit's extra rules alone would take over an hour.
+# They are left out, as a release run over 10,000 cells does.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The chain ends stay wired in functional operation, so the SDC gives them half of their clock's period, as
+# the shift mode does.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# The registers are word-wide, so the specification ignores the byte offset.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "word-aligned register map; the specification ignores apb_paddr bits 1:0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync_clk.meta", "u_rst_sync_clk.held"]
+modes = ["func"]
+reason = "the clk domain reset is asserted at once and released through two clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_sync_pclk.meta", "u_rst_sync_pclk.held"]
+modes = ["func"]
+reason = "the pclk domain reset is asserted at once and released through two pclk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_sync_clk.held"]
+modes = ["func"]
+reason = "the synchronized clk reset clears the pclk synchronizer that tells the APB side the engine is out of reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req", "u_apb_cdc.ack", "u_apb_cdc.clk_ready"]
+reason = "four-phase request and acknowledge, and the clk domain's reset state, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_write", "u_apb_slave.req_addr", "u_apb_slave.req_wdata"]
+reason = "held from before the request rises until its acknowledge, and captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_cdc.rsp_rdata", "u_apb_cdc.rsp_error"]
+reason = "held while the acknowledge is high, and taken once the synchronized acknowledge is seen"
