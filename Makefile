@@ -1,6 +1,6 @@
 TOP := demod
 PARAMETERS ?= BINS=24
-THREADS ?= 4
+THREADS ?= 8
 BUILD ?= build/flow
 RTL_SOURCES ?= $(wildcard rtl/*.sv)
 FUNC_SDC := constraints/demod_func.sdc
@@ -10,6 +10,7 @@ LAYOUT := $(BUILD)/layout
 SUMS := $(BUILD)/sums
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
+FINAL := $(BUILD)/final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
 SHELL := bash
@@ -17,13 +18,20 @@ SHELL := bash
 
 include tools/flow.mk
 
-.PHONY: synth floorplan global place picture check clean FORCE
+.PHONY: synth floorplan global place cts global_route route gds picture pictures clock_report check equiv ci-flow \
+	signoff-early clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT)/5_power.odb
 global: $(LAYOUT)/6_global.odb
 place: $(LAYOUT)/8_placed.odb
+cts: $(LAYOUT)/9_cts.odb
+global_route: $(LAYOUT)/10_global_route.odb
+route: $(FINAL)/$(TOP).def
+gds: $(FINAL)/$(TOP).gds
 picture: $(BUILD)/placed.png
+pictures: $(BUILD)/placed.png $(BUILD)/routed.png
+clock_report: $(REPORTS)/clock.rpt
 
 # RESTARTS
 # A stage runs again only when the content of one of its inputs has changed. Each stage keeps the checksums
@@ -96,17 +104,84 @@ $(LAYOUT)/8_placed.odb: $(SUMS)/detail_place.sum
 	$(call logged,$(call lay_out,flow/detail_place.tcl),detail_place)
 	@head -3 $(REPORTS)/placed_timing.rpt
 
-# PICTURE AND CHECKS
+$(SUMS)/cts.sum: $(LAYOUT)/8_placed.odb flow/cts.tcl $(COMMON) FORCE
+	@$(call remember,$@,$(LAYOUT)/8_placed.odb flow/cts.tcl $(COMMON))
+
+$(LAYOUT)/9_cts.odb: $(SUMS)/cts.sum
+	$(call logged,$(call lay_out,flow/cts.tcl),cts)
+	@head -3 $(REPORTS)/cts_timing.rpt
+
+$(SUMS)/global_route.sum: $(LAYOUT)/9_cts.odb flow/global_route.tcl $(COMMON) FORCE
+	@$(call remember,$@,$(LAYOUT)/9_cts.odb flow/global_route.tcl $(COMMON))
+
+$(LAYOUT)/10_global_route.odb: $(SUMS)/global_route.sum
+	$(call logged,$(call lay_out,flow/global_route.tcl),global_route)
+	@head -3 $(REPORTS)/global_route_timing.rpt
+
+$(SUMS)/route.sum: $(LAYOUT)/10_global_route.odb flow/route.tcl $(COMMON) FORCE
+	@$(call remember,$@,$(LAYOUT)/10_global_route.odb flow/route.tcl $(COMMON))
+
+$(FINAL)/$(TOP).def: $(SUMS)/route.sum
+	$(call logged,$(call lay_out,flow/route.tcl),route)
+	@head -3 $(REPORTS)/route_timing.rpt
+
+# GDS
+# The routed DEF is streamed with the kit's cell and SRAM layouts.
+$(SUMS)/gds.sum: $(FINAL)/$(TOP).def flow/gds.py FORCE
+	@$(call remember,$@,$(FINAL)/$(TOP).def flow/gds.py)
+
+$(FINAL)/$(TOP).gds: $(SUMS)/gds.sum
+	$(call logged,klayout -zz -r flow/gds.py -rd def_file=$(FINAL)/$(TOP).def -rd gds_file=$@ -rd design_name=$(TOP),gds)
+
+# REPORTS
+$(REPORTS)/clock.rpt: $(LAYOUT)/9_cts.odb flow/clock_report.tcl
+	$(call logged,$(call lay_out,flow/clock_report.tcl),clock_report)
+	@cat $@
+
+# PICTURES
 $(SUMS)/picture.sum: $(LAYOUT)/8_placed.odb flow/picture.tcl flow/settings.tcl FORCE
 	@$(call remember,$@,$(LAYOUT)/8_placed.def flow/picture.tcl flow/settings.tcl)
 
 $(BUILD)/placed.png: $(SUMS)/picture.sum
-	$(call logged,$(call draw,flow/picture.tcl),picture)
+	$(call logged,PICTURE_DEF=$(LAYOUT)/8_placed.def PICTURE=$@ PICTURE_HIDDEN='Metal1 Metal2 Metal3 Metal4 TopMetal2' \
+		$(call draw,flow/picture.tcl),picture)
 
-check: $(LAYOUT)/8_placed.odb
-	$(call logged,$(call lay_out,flow/check_shift.tcl),check_shift)
-	$(call lay_out,flow/check_floorplan.tcl) 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(pass|FAIL|     |chain|utilization|[0-9]+ passed)'
+$(SUMS)/routed_picture.sum: $(FINAL)/$(TOP).def flow/picture.tcl FORCE
+	@$(call remember,$@,$(FINAL)/$(TOP).def flow/picture.tcl)
+
+$(BUILD)/routed.png: $(SUMS)/routed_picture.sum
+	$(call logged,PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=$@ PICTURE_HIDDEN='Metal1 TopMetal1 TopMetal2' \
+		$(call draw,flow/picture.tcl),routed_picture)
+
+# CHECKS
+# CHECK_STAGE names the database that the floorplan and shift checks read.
+CHECK_STAGE ?= 8_placed
+
+check: $(LAYOUT)/$(CHECK_STAGE).odb
+	$(call logged,CHECK_DB=$(abspath $(LAYOUT)/$(CHECK_STAGE).odb) $(call lay_out,flow/check_shift.tcl),check_shift)
+	CHECK_DB=$(abspath $(LAYOUT)/$(CHECK_STAGE).odb) $(call lay_out,flow/check_floorplan.tcl) 2>&1 \
+		| tee $(LOGS)/check_floorplan.log | grep -E '^(pass|FAIL|     |chain|utilization|[0-9]+ passed)'
+
+# EQUIVALENCE
+# The stitched netlist after global placement against the RTL.
+equiv: $(LAYOUT)/7_stitch.odb
+	mkdir -p $(BUILD)/equiv/in
+	$(call logged,$(equiv_netlist),equiv_netlist)
+	$(call logged,$(equiv_reference),equiv_reference)
+	$(call logged,$(equivalence),equiv)
+	@tail -3 $(LOGS)/equiv.log
+
+# The sign-off's early checks on the placed DEF, in a folder of their own.
+signoff-early: $(LAYOUT)/$(CHECK_STAGE).odb
+	signoff run signoff/$(TOP).toml --early $(LAYOUT)/$(CHECK_STAGE).def --out $(BUILD)/so_early \
+		> $(LOGS)/signoff_early.log 2>&1 || (tail -40 $(LOGS)/signoff_early.log; false)
+	@tail -3 $(LOGS)/signoff_early.log
+
+# CI runs the flow through detailed placement, because keep-outs hold only for legal places, with its checks,
+# the sign-off's early checks and the equivalence check of the stitched netlist after global placement.
+ci-flow: check signoff-early equiv
 
 clean:
-	rm -rf $(BUILD)/synth $(LAYOUT) $(SUMS) $(LOGS) $(REPORTS) $(BUILD)/placed.png
+	rm -rf $(BUILD)/synth $(LAYOUT) $(SUMS) $(LOGS) $(REPORTS) $(FINAL) $(BUILD)/equiv $(BUILD)/placed.png \
+		$(BUILD)/routed.png
 include tools/sim.mk

@@ -169,7 +169,9 @@ foreach supply {VDD VSS} {
 verdict "routing layers" $faults
 
 # SCAN CHAINS
-# Each chain is traced from scan_in through buffers to scan_out, and must hold flops of its own clock only.
+# Each chain is traced from scan_in through buffers, hold delay cells and inverter pairs to scan_out, and must
+# hold flops of its own clock only. Timing repair may put inverter pairs into a chain, and an odd count would
+# invert its data.
 set faults {}
 set scan_masters [dict values $scan_flops]
 set clock_of [dict create]
@@ -181,20 +183,25 @@ foreach clock [lsort -unique $scan_chain_clocks] {
 
 proc scan_loads {net} {
     set found {}
-    set pending [list $net]
+    set pending [list $net 0]
     while {[llength $pending]} {
-        set pending [lassign $pending net]
+        set pending [lassign $pending net inverted]
         foreach port [$net getBTerms] {
-            if {[string match {scan_out*} [$port getName]]} { lappend found port [$port getName] }
+            if {[string match {scan_out*} [$port getName]]} {
+                lappend found [expr {$inverted ? "inverted" : "port"}] [$port getName]
+            }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
             if {$pin eq "SCD"} {
-                lappend found flop $inst
-            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm X] getNet]
+                lappend found [expr {$inverted ? "inverted" : "flop"}] $inst
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                lappend pending [[$inst findITerm X] getNet] $inverted
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
             }
         }
     }
@@ -214,6 +221,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             break
         }
         lassign $loads kind object
+        if {$kind eq "inverted"} {
+            lappend faults "chain $chain inverts its data after [llength $members] flops"
+            break
+        }
         if {$kind eq "port"} {
             set end $object
             break

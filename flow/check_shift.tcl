@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # The shift constraints must match the stitched design as fully as the functional ones.
 read_libraries
-read_db [stage_db 8_placed]
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [stage_db 8_placed]}]
 read_constraints $shift_sdc
 source $kit_platform/setRC.tcl
 set_routing_layers -signal $signal_layers

@@ -6,8 +6,17 @@ proc stage_db {stage} {
     return [file join $::build_dir layout $stage.odb]
 }
 
-proc open_stage {stage} {
-    read_libraries
+# Placement times the slow corner with ideal clocks. The clock tree stage adds the fast corner for hold, and
+# the stages behind it also take the tree's latencies.
+proc open_stage {stage {view ideal}} {
+    if {$view eq "ideal"} {
+        read_libraries
+    } else {
+        read_corner_libraries
+    }
+    if {$view eq "built"} {
+        set ::clock_tree_built 1
+    }
     read_db [stage_db $stage]
     read_constraints $::func_sdc
     source $::kit_platform/setRC.tcl
@@ -23,7 +32,19 @@ proc save_stage {stage} {
 proc read_libraries {} {
     read_liberty $::cell_lib
     foreach master $::macro_masters {
-        read_liberty $::kit_views/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+        read_liberty $::kit_views/sg13g2_sram/lib/${master}_[dict get $::macro_corners slow].lib
+    }
+}
+
+# Behind the clock tree hold is repaired and reported at both corners.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    read_liberty -corner slow $::cell_lib
+    read_liberty -corner fast $::fast_cell_lib
+    foreach corner {slow fast} {
+        foreach master $::macro_masters {
+            read_liberty -corner $corner $::kit_views/sg13g2_sram/lib/${master}_[dict get $::macro_corners $corner].lib
+        }
     }
 }
 
@@ -31,8 +52,17 @@ proc read_layout_views {} {
     read_lef $::tech_lef
     read_lef $::cell_lef
     foreach master $::macro_masters {
-        read_lef $::kit_views/sg13g2_sram/lef/$master.lef
+        read_lef [macro_lef $master]
     }
+}
+
+# An SRAM's LEF comes from the platform where it has one, else from the kit.
+proc macro_lef {master} {
+    set lef $::kit_platform/lef/$master.lef
+    if {![file exists $lef]} {
+        set lef $::kit_views/sg13g2_sram/lef/$master.lef
+    }
+    return $lef
 }
 
 # CONSTRAINTS
@@ -74,10 +104,33 @@ proc read_constraints {sdc} {
     }
 }
 
-# An unclocked register, a port without a delay or an untimed endpoint stops the flow.
+# An unclocked register, a port without a delay or an untimed endpoint stops the flow. Behind the tree the
+# router's timer also lists an input port that drives nothing once its delay counts from a reference pin
+# (apb_paddr[1:0], unused by word addressing). OpenROAD's timer does not, and such ports are passed over.
 proc require_constrained {report} {
     check_setup -verbose > $report
-    if {[file size $report] > 0} {
+    set unloaded {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getIoType] eq "INPUT" && [$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]] == 0} {
+            lappend unloaded [$port getName]
+        }
+    }
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set faults 0
+    set listed -1
+    foreach line [concat $lines Warning:] {
+        set name [string trim $line]
+        if {[string match Warning:* $line]} {
+            if {$listed == 0} { incr faults }
+            set listed 0
+        } elseif {$name ne ""} {
+            incr listed
+            if {$name ni $unloaded} { incr faults }
+        }
+    }
+    if {$faults} {
         error "timing setup is incomplete, see $report"
     }
 }

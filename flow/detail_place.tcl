@@ -2,12 +2,21 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 7_stitch
 
+# The root gate and its enable flop keep their places and sizes from here on.
+set_dont_touch [get_cells {u_root_gate.u_cell root_enable*}]
+
 # PORT BUFFERS AND REPAIR
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
 # LEGALIZE
+detailed_placement
+
+# SETUP REPAIR
+# Repair keeps a margin, because setup reads worse again at global route.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [file join $build_dir reports placement.rpt]

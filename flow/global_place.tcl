@@ -2,6 +2,90 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 5_power
 
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc db_inst {cell} {
+    return [sta::sta_to_db_inst $cell]
+}
+
+# ROOT CLOCK GATE
+# The engine's clock gate sits at the mouth of the channel that brings the clock in between the banks, with
+# its enable flop beside it, so that the enable's path stays short although the gate is high in the tree.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]
+set channel_top [expr {[[[find_macro BANK0] getBBox] yMax] + [dbu $macro_halo]}]
+set gate_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $channel_top && [$box xMin] <= $pin_x && [$box xMax] >= $pin_x &&
+        ($gate_row eq "" || [$box yMin] < [[$gate_row getBBox] yMin])} {
+        set gate_row $row
+    }
+}
+for {set rise 0} {$rise < $root_gate_rise} {incr rise} {
+    set next ""
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == [[$gate_row getBBox] yMax] && [[$row getBBox] xMin] <= $pin_x &&
+            [[$row getBBox] xMax] >= $pin_x} {
+            set next $row
+        }
+    }
+    set gate_row $next
+}
+set site_width [[$gate_row getSite] getWidth]
+set row_x0 [[$gate_row getBBox] xMin]
+set gate_x [expr {$row_x0 + ($pin_x - $row_x0) / $site_width * $site_width}]
+set gate_y [[$gate_row getBBox] yMin]
+
+set root_gate [db_inst [get_cells u_root_gate.u_cell]]
+set root_flop [db_inst [get_cells root_enable*]]
+place_inst -name [$root_gate getName] -location [list [microns $gate_x] [microns $gate_y]] \
+    -orientation [$gate_row getOrient] -status FIRM
+set flop_x [expr {$gate_x - [[$root_flop getMaster] getWidth] - 2 * $site_width}]
+place_inst -name [$root_flop getName] -location [list [microns $flop_x] [microns $gate_y]] \
+    -orientation [$gate_row getOrient] -status FIRM
+puts [format "root gate at %.2f %.2f um, enable flop at %.2f um" [microns $gate_x] [microns $gate_y] [microns $flop_x]]
+
+# LANE REGIONS
+# Each lane's table address, capture and multiply stages stay under its own tone table. Only the transport
+# registers (acc_*) are left free, so that the distance to the register file lies in a stage without logic.
+foreach {lane table} {0 TT0 1 TT1 2 TT2 3 TT3} {
+    set members {}
+    foreach cell [get_cells u_lane$lane.*] {
+        set inst [db_inst $cell]
+        if {[[$inst getMaster] getType] eq "CORE" && ![string match u_lane$lane.acc_* [get_full_name $cell]]} {
+            lappend members $inst
+        }
+    }
+    set products [get_pins -of_objects [get_cells u_lane$lane.product_*] -filter "direction == input"]
+    foreach cell [get_fanin -to $products -flat -only_cells] {
+        set inst [db_inst $cell]
+        if {[[$inst getMaster] getType] eq "CORE" && ![[$inst getMaster] isSequential]} {
+            lappend members $inst
+        }
+    }
+    set members [lsort -unique $members]
+
+    set box [[find_macro $table] getBBox]
+    set half_channel [dbu [expr {$macro_channel / 2}]]
+    set x0 [expr {max([$core xMin], [$box xMin] - $half_channel)}]
+    set x1 [expr {min([$core xMax], [$box xMax] + $half_channel)}]
+    set y1 [expr {[$box yMin] - [dbu $macro_halo]}]
+    set y0 [expr {$y1 - [dbu $lane_depth]}]
+    set region [odb::dbRegion_create $block lane$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region lane$lane]
+    set area 0.0
+    foreach inst $members {
+        $group addInst $inst
+        set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    }
+    puts [format "lane %d: %d cells, %.0f um2 under %s in %.0f x %.0f um" $lane [llength $members] $area \
+        $table [microns [expr {$x1 - $x0}]] $lane_depth]
+}
+
 global_placement -timing_driven -density $place_density
 
 # CHECKS

@@ -72,10 +72,18 @@ foreach {name master path place orientation} $macro_plan {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The channels between macros carry their pins' wires, so the placer may fill them only in part.
+# The channel between the banks carries the clock, its reset and the banks' pin wires. No TopMetal1 strap
+# crosses it, so its rows could get no supply and are removed.
+set bank0_box [[find_macro BANK0] getBBox]
 set bank1_box [[find_macro BANK1] getBBox]
-set channel_x0 [expr {$core_x0 + $bank_width}]
-create_blockage -soft -region [list $channel_x0 $core_y0 [microns [$bank1_box xMin]] [microns [$bank1_box yMax]]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$bank0_box xMax] && [$box xMax] <= [$bank1_box xMin]} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# The channels between the tone tables carry their pins' wires, so the placer may fill them only in part.
 foreach {west east} {TT0 TT1 TT1 TT2 TT2 TT3} {
     set west_box [[find_macro $west] getBBox]
     set east_box [[find_macro $east] getBBox]

@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_layout_views
-read_def [file join $build_dir layout 8_placed.def]
+read_def $::env(PICTURE_DEF)
 
-# Cells and macros under the SRAM stripes and TopMetal1 straps, without the rails and signal pins.
+# The placed picture shows cells and macros under the Metal5 and TopMetal1 straps, the routed one the
+# signal wires on Metal2 to Metal5.
 set hidden {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 TopMetal2} {
+foreach layer $::env(PICTURE_HIDDEN) {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 800 {*}$hidden [file join $build_dir placed.png]
+save_image -width 800 {*}$hidden $::env(PICTURE)

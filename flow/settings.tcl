@@ -9,9 +9,12 @@ set thread_count $::env(THREADS)
 # KIT
 set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit_views/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_views/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's technology LEF names the via rules that the sign-off reads the DEF with.
+set tech_lef $kit_platform/lef/sg13g2_tech.lef
+set cell_lef $kit_platform/lef/sg13g2_stdcell.lef
 set cell_lib $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set fast_cell_lib $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}   ;# Liberty name endings of the SRAM views
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set site CoreSite
 
@@ -47,17 +50,38 @@ set pin_layer_vertical Metal2
 set pin_corner_keepout 20.0             ;# um free of pins at each die corner
 
 # POWER GRID
+# The Metal5 straps sit between two rails, so that the stacks from the rails up to TopMetal1 never pass
+# through a strap of the other net. Their pitch of eight rows stays below the 38.8 um height of an SRAM's
+# VDD! pins, so that every SRAM supply pin is crossed by at least one strap of its net.
 set rail_width 0.44                     ;# um, Metal1 followpins as drawn by the kit's cells
 set strap_width 4.0                     ;# um, TopMetal1, vertical, also the block's supply pins
 set strap_pitch 75.6
 set strap_offset 13.6
-set macro_strap_width 2.0               ;# um, Metal5, horizontal, across the SRAMs' Metal4 supply pins
-set macro_strap_pitch 20.0
-set macro_strap_offset 5.0
+set mesh_width 1.6                      ;# um, Metal5, horizontal, across the core and the SRAMs
+set mesh_pitch 30.24                    ;# eight rows
+set mesh_spacing 13.52                  ;# VDD four rows above VSS
+set mesh_offset 1.89                    ;# centre of the first strap, mid-row
 
 # PLACEMENT
 set place_density 0.60
 set signal_layers Metal1-Metal5
+set lane_depth 170.0                    ;# um of rows under each tone table for its lane's E2 to E4 stages
+set root_gate_rise 2                    ;# rows from the banks' halo up to the root gate
+set setup_margin 0.3                    ;# ns kept by setup repair at placement, lost again at global route
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8                ;# the kit's fanout limit, clock nets included
+set clock_cluster_diameter 60.0         ;# um
+set clock_max_skew 0.15                 ;# ns, within the port registers' share of the period
+set hold_margin 0.1                     ;# ns, the SRAM inputs' hold at the slow corner needs it
+
+# ROUTING
+# Metal2 carries most pin access and crowds first, so it keeps the least of its tracks for the global router.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10                   ;# percent below the kit's ratios
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
 # Swapped in place, pin for pin, with SCD and SCE added.

@@ -1,0 +1,94 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 8_placed corners
+
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, balanced apart from the registers. Their clock
+# pins are taken off before the tree is built and hung on the register tree's leaves after it.
+set sram_clocks {}
+foreach {name master path place orientation} $macro_plan {
+    set pin [[find_macro $name] findITerm A_CLK]
+    lappend sram_clocks $pin [$pin getNet]
+    $pin disconnect
+}
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew
+
+# leaf nets of the tree below a net, with their load counts and driver places
+proc tree_leaves {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set loads 0
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $::clock_buffers} {
+                lappend pending [[$inst findITerm X] getNet]
+                incr buffered
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 && $buffered == 0} {
+            set driver [$net getFirstOutput]
+            lappend leaves [list $net $loads [[$driver getInst] getLocation]]
+        }
+    }
+    return $leaves
+}
+
+foreach {pin net} $sram_clocks {
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    foreach leaf [tree_leaves $net] {
+        lassign $leaf leaf_net loads place
+        if {$loads >= $clock_cluster_size} continue
+        set distance [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $leaf_net $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of [$net getName] has room for [[$pin getInst] getName]"
+    }
+    $pin connect [lindex $best 0]
+    puts [format "%-40s on %-24s %7.1f um from its driver" [[$pin getInst] getName] [[lindex $best 0] getName] \
+        [microns [lindex $best 1]]]
+}
+
+# TIMING REPAIR
+# Port budgets count from the registers' mean clock arrival, so the constraints are read again on the tree.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name [file join $build_dir reports cts_placement.rpt]
+
+# REPORTS
+estimate_parasitics -placement
+require_constrained [file join $build_dir reports cts_setup.rpt]
+set timing_report [file join $build_dir reports cts_timing.rpt]
+report_worst_slack -max > $timing_report
+report_tns >> $timing_report
+report_worst_slack -min >> $timing_report
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -scenes $corner -group_path_count 5 -format end >> $timing_report
+}
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $timing_report
+report_checks -path_delay min -fields {slew cap fanout} -digits 3 >> $timing_report
+report_clock_skew >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_design_area >> $timing_report
+
+save_stage 9_cts
