@@ -19,7 +19,7 @@ SHELL := bash
 include tools/flow.mk
 
 .PHONY: synth floorplan global place cts global_route route gds picture pictures clock_report check equiv ci-flow \
-	signoff-early clean FORCE
+	signoff-early ci ci-signoff signoff clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT)/5_power.odb
@@ -180,6 +180,30 @@ signoff-early: $(LAYOUT)/$(CHECK_STAGE).odb
 # CI runs the flow through detailed placement, because keep-outs hold only for legal places, with its checks,
 # the sign-off's early checks and the equivalence check of the stitched netlist after global placement.
 ci-flow: check signoff-early equiv
+
+# CONTINUOUS INTEGRATION
+# The sign-off's checks of the sources and the bench, beside the flow through placement.
+SIGNOFF_CI := $(BUILD)/so_ci
+
+ci-signoff:
+	mkdir -p $(LOGS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI) \
+		> $(LOGS)/signoff_ci.log 2>&1 || (tail -40 $(LOGS)/signoff_ci.log; false)
+	@grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(LOGS)/signoff_ci.log
+
+ci: ci-signoff ci-flow
+
+# SIGN-OFF
+# Every result from the sources: the flow to GDS, the whole sign-off and the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT := $(BUILD)/so_full
+
+signoff: gds netlist
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF)' $(LOGS)/signoff.log; exit $$status
+	$(MAKE) check CHECK_STAGE=8_placed
+	$(MAKE) scan-sim four-state power-ratio
 
 clean:
 	rm -rf $(BUILD)/synth $(LAYOUT) $(SUMS) $(LOGS) $(REPORTS) $(FINAL) $(BUILD)/equiv $(BUILD)/placed.png \

@@ -235,11 +235,29 @@ held at 1.
 Floorplan
 ---------
 
-The core is about 1,940 × 1,210 um (1.6:1, long side south) at 48% starting
-utilization, where utilization is the standard-cell area with scan flip-flops
-plus the macro area, over the core area. The review of the plan estimated
-about 600,000 um² of standard cells and 526,984 um² of macros. The outline is
-fixed from the measured area at RTL freeze.
+Utilization is the standard-cell area with scan flip-flops plus the macro area,
+over the core area. The plan's first pass put the core at about 1,940 × 1,210
+um from an estimate of 600,000 um² of standard cells, which the placed design
+exceeded by half (62.6% at that size, run record 02).
+
+The RTL was frozen at commit 51e6230. The outline was then fixed from the frozen
+netlist's placed standard-cell area, 942,427 um² with scan flops, and the
+526,984 um² of macros, at 48% starting utilization and 1.6:1 with the long side
+south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Core
+     - 2,211.36 × 1,383.48 um (4,607 sites × 366 rows), 3,059,372 um²
+   * - Die
+     - 2,231.52 × 1,406.16 um, 3,137,874 um² (``die_area_um2``)
+   * - Core margin
+     - 10 um, rounded up to whole sites and rows
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +285,10 @@ Macros keep at least 40 um of channel to each other and sit flush with the
 core edge behind them. The tone-update register sits beside its south pins,
 one stage after the hop monitor.
 
-Each TT macro is 416.64 × 118.78 um, so the north row takes 1,667 um plus three
-40 um channels, 1,787 um of the 1,940 um width. The two banks (784.48 ×
-118.78 um each) take 1,609 um of the south edge, which leaves about 330 um at
-the south-east corner for the sample and tone-update pins.
+Each TT macro is 416.64 × 118.78 um, so the north row takes 1,667 um of the
+2,211 um width, with about 180 um channels between the tables. The two banks
+(784.48 × 118.78 um each) and their 40 um channel take 1,609 um of the south edge, which leaves about
+600 um at the south-east corner for the sample and tone-update pins.
 
 Power grid
 ----------

@@ -19,15 +19,15 @@ set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bi
 set site CoreSite
 
 # FLOORPLAN
-# The core is sized from the standard-cell estimate and the macros at the starting utilization.
-set cell_area 940000.0                  ;# um2, standard cells with scan flops, placed at 24 bins
+# The outline is fixed since RTL freeze. It was sized from the frozen netlist's placed standard-cell area
+# (942,427 um2 with scan flops) and the macros (526,984 um2) at 48% starting utilization and 1.6:1.
+set core_width 2211.36                  ;# um, 4,607 sites
+set core_height 1383.48                 ;# um, 366 rows
+set core_margin 10.0                    ;# um from die edge to core on every side
 set macro_area 526984.0                 ;# um2, eight SRAMs from their LEF outlines
 set utilization 0.48
 set utilization_tolerance 0.02          ;# measured utilization may differ by this much
 set aspect_ratio 1.6                    ;# width over height, long side south
-set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect_ratio)}]
-set core_width [expr {$core_height * $aspect_ratio}]
-set core_margin 10.0                    ;# um from die edge to core on every side
 
 # MACROS
 set macro_channel 40.0                  ;# um, least gap between two macros
