@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. WNS and TNS are func setup at the slow
-corner with 5% derates; hold is the worst hold slack at the same stage.
+corner with 5% derates; hold is the worst hold slack at that stage (ideal
+clocks before the tree).
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +17,7 @@ corner with 5% derates; hold is the worst hold slack at the same stage.
      - Overflow
      - DRC
      - Cell area (um²)
-   * - 01_size (28 bins)
+   * - 01_size, 28 bins
      - 5f7d813
      - synthesis
      -
@@ -25,7 +26,7 @@ corner with 5% derates; hold is the worst hold slack at the same stage.
      -
      -
      - 51,240 logic cells
-   * - 01_size (24 bins)
+   * - 01_size, 24 bins
      - 5f7d813
      - synthesis
      -
@@ -52,3 +53,48 @@ corner with 5% derates; hold is the worst hold slack at the same stage.
      -
      -
      - 939,841
+   * - 03_placed_timing
+     - c578eaa
+     - detailed placement
+     - +0.62
+     - 0
+     - -0.66
+     -
+     -
+     - 942,427
+   * - 04_clock_tree
+     - c578eaa
+     - clock tree
+     - +0.47
+     - 0
+     - +0.10
+     -
+     -
+     - 994,143
+   * - 05_route
+     - c578eaa
+     - global route
+     - +0.55
+     - 0
+     - +0.10
+     - 0
+     -
+     - 995,736
+   * - 05_route
+     - c578eaa
+     - detailed route
+     - +0.53
+     - 0
+     - +0.03
+     - 0
+     - 0 (router)
+     - 995,746
+   * - 06_signoff_first
+     - c578eaa
+     - sign-off
+     - +0.518
+     - 0
+     - +0.021
+     -
+     - 0
+     - 995,746
