@@ -98,3 +98,12 @@ clocks before the tree).
      -
      - 0
      - 995,746
+   * - 07_signoff_release
+     - ab8f7f8
+     - sign-off, clean checkout
+     - +0.518
+     - 0
+     - +0.021
+     -
+     - 0
+     - 995,746
