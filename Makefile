@@ -209,3 +209,4 @@ clean:
 	rm -rf $(BUILD)/synth $(LAYOUT) $(SUMS) $(LOGS) $(REPORTS) $(FINAL) $(BUILD)/equiv $(BUILD)/placed.png \
 		$(BUILD)/routed.png
 include tools/sim.mk
+include tools/checks.mk
