@@ -107,3 +107,12 @@ clocks before the tree).
      -
      - 0
      - 995,746
+   * - 09_make_signoff
+     - 28791f3
+     - make signoff, clean checkout
+     - +0.518
+     - 0
+     - +0.021
+     -
+     - 0
+     - 995,746
