@@ -116,3 +116,12 @@ clocks before the tree).
      -
      - 0
      - 995,746
+   * - 10_drc_extra
+     - ab8f7f8
+     - DRC with the kit's extra rules
+     -
+     -
+     -
+     -
+     - 0
+     -
