@@ -125,3 +125,12 @@ clocks before the tree).
      -
      - 0
      -
+   * - 11_group_gates_trial
+     - e0363e1 and an uncommitted change
+     - detailed placement
+     - +0.43
+     - 0
+     - -0.70
+     -
+     -
+     - 878,772
