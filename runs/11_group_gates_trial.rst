@@ -36,6 +36,14 @@ signoff/pending. The change was not committed; the frozen RTL stays at
      - 48.0%
      - 45.9%
 
+With the gates, 6,680 of the 7,871 ``clk`` flops sit behind a group gate
+(1,941 before). The 12 bench runs were also run on the old and new RTL side by
+side, comparing every output at every clock edge: no mismatch in about 1.6
+million comparisons. With the flow unchanged the new netlist placed at
+-0.52 ns, because setup repair undid its own work after buffer removal; the
++0.43 ns above needed ``repair_timing -skip_buffer_removal`` in the placement
+script, a change that would come with the RTL.
+
 The floorplan check then fails::
 
     utilization 0.459 (cells 878772 um2, macros 526984 um2, core 3059372 um2)
