@@ -72,3 +72,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_vector_cycles"
 max = 144
+
+# outline fixed at RTL freeze: die 2,231.52 x 1,406.16 um from 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3137875
