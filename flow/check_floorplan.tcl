@@ -32,10 +32,23 @@ proc is_macro {inst} {
 }
 
 # OUTLINE AND UTILIZATION
-# Utilization counts standard cells, scan flops included, and macros over the core.
+# The die and core stay exactly at the outline fixed at RTL freeze. The starting utilization sized that
+# outline; a later netlist may leave it emptier, but cells that need more than the start plus the
+# tolerance no longer fit the planned density.
 set faults {}
 set width [microns [$core dx]]
 set height [microns [$core dy]]
+if {abs($width - $core_width) > 0.001 || abs($height - $core_height) > 0.001} {
+    lappend faults [format "core %.2f x %.2f um is not the fixed %.2f x %.2f um" $width $height $core_width $core_height]
+}
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set fixed_die_width [expr {$core_width + 2 * $core_margin}]
+set fixed_die_height [expr {$core_height + 2 * $core_margin}]
+if {abs($die_width - $fixed_die_width) > 0.001 || abs($die_height - $fixed_die_height) > 0.001} {
+    lappend faults [format "die %.2f x %.2f um is not the fixed %.2f x %.2f um" \
+        $die_width $die_height $fixed_die_width $fixed_die_height]
+}
 if {abs($width / $height - $aspect_ratio) > 0.02} {
     lappend faults [format "core %.2f x %.2f um is not %.2f:1 with the long side south" $width $height $aspect_ratio]
 }
@@ -51,10 +64,11 @@ foreach inst [$block getInsts] {
     }
 }
 set measured [expr {($cell_total + $macro_total) / ($width * $height)}]
-puts [format "utilization %.3f (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    $measured $cell_total $macro_total [expr {$width * $height}]]
-if {abs($measured - $utilization) > $utilization_tolerance} {
-    lappend faults [format "utilization %.3f is not %.2f within %.2f" $measured $utilization $utilization_tolerance]
+puts [format "utilization %.3f against %.2f at the start (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    $measured $utilization $cell_total $macro_total [expr {$width * $height}]]
+if {$measured > $utilization + $utilization_tolerance} {
+    lappend faults [format "utilization %.3f is above the starting %.2f by more than %.2f" \
+        $measured $utilization $utilization_tolerance]
 }
 if {abs($macro_total - $macro_area) > 1.0} {
     lappend faults [format "macro area %.0f um2 differs from the %.0f um2 that sized the core" $macro_total $macro_area]

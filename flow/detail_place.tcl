@@ -14,9 +14,10 @@ repair_design
 detailed_placement
 
 # SETUP REPAIR
-# Repair keeps a margin, because setup reads worse again at global route.
+# Repair keeps a margin, because setup reads worse again at global route. Buffers are kept, because with
+# their removal the repaired design timed worse in full than before repair, and the whole repair was undone.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [file join $build_dir reports placement.rpt]

@@ -49,12 +49,15 @@ puts [format "root gate at %.2f %.2f um, enable flop at %.2f um" [microns $gate_
 
 # LANE REGIONS
 # Each lane's table address, capture and multiply stages stay under its own tone table. Only the transport
-# registers (acc_*) are left free, so that the distance to the register file lies in a stage without logic.
+# registers (acc_*) and their clock gate are left free, so that the distance to the register file lies in a
+# stage without logic.
 foreach {lane table} {0 TT0 1 TT1 2 TT2 3 TT3} {
     set members {}
     foreach cell [get_cells u_lane$lane.*] {
         set inst [db_inst $cell]
-        if {[[$inst getMaster] getType] eq "CORE" && ![string match u_lane$lane.acc_* [get_full_name $cell]]} {
+        set name [get_full_name $cell]
+        if {[[$inst getMaster] getType] eq "CORE" && ![string match u_lane$lane.acc_* $name] &&
+            ![string match u_lane$lane.u_acc_gate.* $name]} {
             lappend members $inst
         }
     }

@@ -25,8 +25,8 @@ set core_width 2211.36                  ;# um, 4,607 sites
 set core_height 1383.48                 ;# um, 366 rows
 set core_margin 10.0                    ;# um from die edge to core on every side
 set macro_area 526984.0                 ;# um2, eight SRAMs from their LEF outlines
-set utilization 0.48
-set utilization_tolerance 0.02          ;# measured utilization may differ by this much
+set utilization 0.48                    ;# starting utilization, which sized the outline
+set utilization_tolerance 0.02          ;# measured utilization may rise above the start by this much
 set aspect_ratio 1.6                    ;# width over height, long side south
 
 # MACROS

@@ -119,6 +119,7 @@ module acc_regfile #(
   // SPILL READ
   logic [55:0] spill_even_next;
   logic [55:0] spill_odd_next;
+  logic        spill_clk;
 
   always_comb begin
     spill_even_next = '0;
@@ -135,11 +136,18 @@ module acc_regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_spill_gate (
+    .clk     (clk),
+    .en      (spill_en),
+    .test_en (test_mode),
+    .gclk    (spill_clk)
+  );
+
+  always_ff @(posedge spill_clk or negedge rst_n) begin
     if (!rst_n) begin
       spill_even <= '0;
       spill_odd <= '0;
-    end else if (spill_en) begin
+    end else begin
       spill_even <= spill_even_next;
       spill_odd <= spill_odd_next;
     end

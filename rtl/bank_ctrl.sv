@@ -25,22 +25,48 @@ module bank_ctrl (
   logic [7:0]  even_addr;
   logic [55:0] even_wdata;
   logic [63:0] even_rdata;
+  logic        even_addr_clk;
+  logic        even_wdata_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_en <= 1'b0;
       even_we <= 1'b0;
-      even_addr <= '0;
-      even_wdata <= '0;
     end else begin
       even_en <= read || write;
       even_we <= write;
-      if (write) begin
-        even_addr <= write_addr;
-        even_wdata <= write_even;
-      end else if (read) begin
-        even_addr <= read_addr;
-      end
+    end
+  end
+
+  clock_gate u_even_addr_gate (
+    .clk     (clk),
+    .en      (read || write),
+    .test_en (test_mode),
+    .gclk    (even_addr_clk)
+  );
+
+  always_ff @(posedge even_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_addr <= '0;
+    end else if (write) begin
+      even_addr <= write_addr;
+    end else begin
+      even_addr <= read_addr;
+    end
+  end
+
+  clock_gate u_even_wdata_gate (
+    .clk     (clk),
+    .en      (write),
+    .test_en (test_mode),
+    .gclk    (even_wdata_clk)
+  );
+
+  always_ff @(posedge even_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_wdata <= '0;
+    end else begin
+      even_wdata <= write_even;
     end
   end
 
@@ -60,22 +86,48 @@ module bank_ctrl (
   logic [7:0]  odd_addr;
   logic [55:0] odd_wdata;
   logic [63:0] odd_rdata;
+  logic        odd_addr_clk;
+  logic        odd_wdata_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       odd_en <= 1'b0;
       odd_we <= 1'b0;
-      odd_addr <= '0;
-      odd_wdata <= '0;
     end else begin
       odd_en <= read || write;
       odd_we <= write;
-      if (write) begin
-        odd_addr <= write_addr;
-        odd_wdata <= write_odd;
-      end else if (read) begin
-        odd_addr <= read_addr;
-      end
+    end
+  end
+
+  clock_gate u_odd_addr_gate (
+    .clk     (clk),
+    .en      (read || write),
+    .test_en (test_mode),
+    .gclk    (odd_addr_clk)
+  );
+
+  always_ff @(posedge odd_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_addr <= '0;
+    end else if (write) begin
+      odd_addr <= write_addr;
+    end else begin
+      odd_addr <= read_addr;
+    end
+  end
+
+  clock_gate u_odd_wdata_gate (
+    .clk     (clk),
+    .en      (write),
+    .test_en (test_mode),
+    .gclk    (odd_wdata_clk)
+  );
+
+  always_ff @(posedge odd_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_wdata <= '0;
+    end else begin
+      odd_wdata <= write_odd;
     end
   end
 

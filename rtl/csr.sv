@@ -4,6 +4,7 @@ module csr #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   // TRANSFER FROM THE CROSSING
   input  logic                  req_valid,      // one cycle, new transfer
@@ -171,41 +172,82 @@ module csr #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
+    end else if (write_ctrl) begin
+      ctrl_enable <= req_wdata[0];
+    end
+  end
+
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk     (clk),
+    .en      (write_config),
+    .test_en (test_mode),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_blocks  <= '0;
       cfg_windows <= '0;
       cfg_shift   <= '0;
       cfg_slots   <= '0;
     end else begin
-      if (write_ctrl) begin
-        ctrl_enable <= req_wdata[0];
-      end
-      if (write_config) begin
-        cfg_blocks  <= req_wdata[2:0];
-        cfg_windows <= req_wdata[7:4];
-        cfg_shift   <= req_wdata[11:8];
-        cfg_slots   <= req_wdata[18:16];
-      end
+      cfg_blocks  <= req_wdata[2:0];
+      cfg_windows <= req_wdata[7:4];
+      cfg_shift   <= req_wdata[11:8];
+      cfg_slots   <= req_wdata[18:16];
     end
   end
 
   // THRESHOLDS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      thresh <= '1;
-    end else if (write_threshold) begin
-      thresh[threshold_index] <= req_wdata;
+  for (genvar word = 0; word < 16; word++) begin : g_threshold
+    logic        threshold_clk;
+    logic [31:0] value;
+
+    clock_gate u_threshold_gate (
+      .clk     (clk),
+      .en      (write_threshold && threshold_index == 4'(word)),
+      .test_en (test_mode),
+      .gclk    (threshold_clk)
+    );
+
+    always_ff @(posedge threshold_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '1;
+      end else begin
+        value <= req_wdata;
+      end
     end
+
+    assign thresh[word] = value;
   end
 
   // SCHEDULE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sched_valid <= '0;
-      sched_bin   <= '0;
-    end else if (write_schedule) begin
-      sched_valid[schedule_index] <= lane_valid;
-      sched_bin[schedule_index]   <= lane_bin;
+  for (genvar slot = 0; slot < 8; slot++) begin : g_schedule
+    logic            schedule_clk;
+    logic [3:0]      slot_valid;
+    logic [3:0][4:0] slot_bin;
+
+    clock_gate u_schedule_gate (
+      .clk     (clk),
+      .en      (write_schedule && schedule_index == 3'(slot)),
+      .test_en (test_mode),
+      .gclk    (schedule_clk)
+    );
+
+    always_ff @(posedge schedule_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid <= '0;
+        slot_bin   <= '0;
+      end else begin
+        slot_valid <= lane_valid;
+        slot_bin   <= lane_bin;
+      end
     end
+
+    assign sched_valid[slot] = slot_valid;
+    assign sched_bin[slot]   = slot_bin;
   end
 
   always_comb begin
@@ -257,22 +299,35 @@ module csr #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      freq_next <= '0;
-    end else begin
-      for (int bin = 0; bin < BINS; bin++) begin
-        if (write_frequency && frequency_index == 5'(bin)) begin
-          freq_next[bin] <= req_wdata[9:0];
-        end
-        if (xchg_valid && bin < 16 && xchg_tone == 4'(bin)) begin
-          freq_next[bin] <= listen_frequency;
-        end
-        if (xchg_valid && bin >= 20 && xchg_bin == 5'(bin)) begin
-          freq_next[bin] <= tone_frequency;
-        end
+  for (genvar bin = 0; bin < BINS; bin++) begin : g_frequency
+    logic       frequency_clk;
+    logic       written;
+    logic       exchanged;
+    logic [9:0] value;
+
+    assign written   = write_frequency && frequency_index == 5'(bin);
+    assign exchanged = xchg_valid && ((bin < 16 && xchg_tone == 4'(bin)) || (bin >= 20 && xchg_bin == 5'(bin)));
+
+    clock_gate u_frequency_gate (
+      .clk     (clk),
+      .en      (written || exchanged),
+      .test_en (test_mode),
+      .gclk    (frequency_clk)
+    );
+
+    always_ff @(posedge frequency_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (!exchanged) begin
+        value <= req_wdata[9:0];
+      end else if (bin < 16) begin
+        value <= listen_frequency;
+      end else begin
+        value <= tone_frequency;
       end
     end
+
+    assign freq_next[bin] = value;
   end
 
   // The last exchange of a hop step reaches the table in the first cycle in which frame_active can be low.
@@ -290,43 +345,99 @@ module csr #(
       hop_blocked     <= 1'b0;
       strobe_in_frame <= 1'b0;
       sample_overrun  <= 1'b0;
-      stale           <= '0;
-      blocked         <= '0;
     end else begin
       overflow        <= (overflow && !(write_status && req_wdata[1])) || ev_overflow;
       hop_blocked     <= (hop_blocked && !(write_status && req_wdata[2])) || ev_blocked != '0;
       strobe_in_frame <= (strobe_in_frame && !(write_status && req_wdata[3])) || ev_strobe_in_frame;
       sample_overrun  <= (sample_overrun && !(write_status && req_wdata[4])) || ev_overrun;
-      stale           <= (stale & ~(write_stale ? req_wdata[15:0] : 16'h0000)) | ev_stale;
-      blocked         <= (blocked & ~(write_blocked ? req_wdata[15:0] : 16'h0000)) | ev_blocked;
+    end
+  end
+
+  logic stale_clk;
+  logic blocked_clk;
+
+  clock_gate u_stale_gate (
+    .clk     (clk),
+    .en      (write_stale || ev_stale != '0),
+    .test_en (test_mode),
+    .gclk    (stale_clk)
+  );
+
+  always_ff @(posedge stale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= '0;
+    end else begin
+      stale <= (stale & ~(write_stale ? req_wdata[15:0] : 16'h0000)) | ev_stale;
+    end
+  end
+
+  clock_gate u_blocked_gate (
+    .clk     (clk),
+    .en      (write_blocked || ev_blocked != '0),
+    .test_en (test_mode),
+    .gclk    (blocked_clk)
+  );
+
+  always_ff @(posedge blocked_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocked <= '0;
+    end else begin
+      blocked <= (blocked & ~(write_blocked ? req_wdata[15:0] : 16'h0000)) | ev_blocked;
     end
   end
 
   // DROP COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drop_beats   <= '0;
-      drop_windows <= '0;
-    end else begin
-      if (write_drops) begin
-        drop_beats <= {15'd0, ev_drop_beat};
-      end else if (ev_drop_beat && drop_beats != 16'hFFFF) begin
-        drop_beats <= drop_beats + 16'd1;
-      end
+  logic drop_beats_clk;
+  logic drop_windows_clk;
 
-      if (write_drops) begin
-        drop_windows <= {15'd0, ev_drop_window};
-      end else if (ev_drop_window && drop_windows != 16'hFFFF) begin
-        drop_windows <= drop_windows + 16'd1;
-      end
+  clock_gate u_drop_beats_gate (
+    .clk     (clk),
+    .en      (write_drops || (ev_drop_beat && drop_beats != 16'hFFFF)),
+    .test_en (test_mode),
+    .gclk    (drop_beats_clk)
+  );
+
+  always_ff @(posedge drop_beats_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_beats <= '0;
+    end else if (write_drops) begin
+      drop_beats <= {15'd0, ev_drop_beat};
+    end else begin
+      drop_beats <= drop_beats + 16'd1;
+    end
+  end
+
+  clock_gate u_drop_windows_gate (
+    .clk     (clk),
+    .en      (write_drops || (ev_drop_window && drop_windows != 16'hFFFF)),
+    .test_en (test_mode),
+    .gclk    (drop_windows_clk)
+  );
+
+  always_ff @(posedge drop_windows_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_windows <= '0;
+    end else if (write_drops) begin
+      drop_windows <= {15'd0, ev_drop_window};
+    end else begin
+      drop_windows <= drop_windows + 16'd1;
     end
   end
 
   // FRAME COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frames_clk;
+
+  clock_gate u_frames_gate (
+    .clk     (clk),
+    .en      (ev_frame_done),
+    .test_en (test_mode),
+    .gclk    (frames_clk)
+  );
+
+  always_ff @(posedge frames_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames <= '0;
-    end else if (ev_frame_done) begin
+    end else begin
       frames <= frames + 16'd1;
     end
   end
@@ -362,16 +473,18 @@ module csr #(
   end
 
   // RESPONSE AND MEMORY ACCESS
+  logic memory_start;
+  logic memory_end;
+
+  assign memory_start = req_valid && !refuse && memory;
+  assign memory_end   = mem_req && mem_ack;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       rsp_error <= 1'b0;
       rsp_rdata <= '0;
       mem_req   <= 1'b0;
-      mem_sel   <= '0;
-      mem_write <= 1'b0;
-      mem_addr  <= '0;
-      mem_wdata <= '0;
     end else begin
       rsp_valid <= 1'b0;
       rsp_error <= 1'b0;
@@ -382,22 +495,43 @@ module csr #(
         rsp_error <= refuse;
         rsp_rdata <= (refuse || req_write) ? 32'd0 : read_data;
       end else if (req_valid) begin
-        mem_req   <= 1'b1;
-        mem_sel   <= tone_table ? {1'b0, req_addr[11:10]} : 3'd4;
-        mem_write <= req_write;
-        mem_addr  <= req_addr[9:2];
-        mem_wdata <= req_write ? req_wdata : 32'd0;
+        mem_req <= 1'b1;
       end
 
-      if (mem_req && mem_ack) begin
+      if (memory_end) begin
         rsp_valid <= 1'b1;
         rsp_rdata <= mem_write ? 32'd0 : mem_rdata;
         mem_req   <= 1'b0;
-        mem_sel   <= '0;
-        mem_write <= 1'b0;
-        mem_addr  <= '0;
-        mem_wdata <= '0;
       end
+    end
+  end
+
+  // MEMORY REQUEST WORD
+  logic memory_clk;
+
+  clock_gate u_memory_gate (
+    .clk     (clk),
+    .en      (memory_start || memory_end),
+    .test_en (test_mode),
+    .gclk    (memory_clk)
+  );
+
+  always_ff @(posedge memory_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_sel   <= '0;
+      mem_write <= 1'b0;
+      mem_addr  <= '0;
+      mem_wdata <= '0;
+    end else if (memory_end) begin
+      mem_sel   <= '0;
+      mem_write <= 1'b0;
+      mem_addr  <= '0;
+      mem_wdata <= '0;
+    end else begin
+      mem_sel   <= tone_table ? {1'b0, req_addr[11:10]} : 3'd4;
+      mem_write <= req_write;
+      mem_addr  <= req_addr[9:2];
+      mem_wdata <= req_write ? req_wdata : 32'd0;
     end
   end
 

@@ -207,6 +207,7 @@ module demod #(
   ) u_csr (
     .clk                (gclk),
     .rst_n              (rst_sync_n),
+    .test_mode          (scan_mode),
     .req_valid          (csr_req_valid),
     .req_write          (csr_req_write),
     .req_addr           (csr_req_addr),
@@ -582,6 +583,7 @@ module demod #(
   result_out u_result_out (
     .clk            (gclk),
     .rst_n          (rst_sync_n),
+    .test_mode      (scan_mode),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_first     (beat_first),
@@ -602,6 +604,7 @@ module demod #(
   ) u_hop_monitor (
     .clk           (gclk),
     .rst_n         (rst_sync_n),
+    .test_mode     (scan_mode),
     .res_valid     (res_valid),
     .res_bin       (res_bin),
     .res_i         (res_i),

@@ -103,6 +103,7 @@ module engine_ctrl #(
   logic       push;
   logic       pop;
   block_t     take_block;
+  logic       active_clk;
 
   assign incoming.half = block_half;
   assign incoming.index = block_index;
@@ -119,20 +120,33 @@ module engine_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_valid <= 1'b0;
+    end else if (take) begin
+      active_valid <= 1'b1;
+    end else if (block_end) begin
+      active_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_active_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (test_mode),
+    .gclk    (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
       active_half <= 1'b0;
       active_index <= '0;
       active_window_first <= 1'b0;
       active_window_last <= 1'b0;
       active_frame_last <= 1'b0;
-    end else if (take) begin
-      active_valid <= 1'b1;
+    end else begin
       active_half <= take_block.half;
       active_index <= take_block.index;
       active_window_first <= take_block.window_first;
       active_window_last <= take_block.window_last;
       active_frame_last <= take_block.frame_last;
-    end else if (block_end) begin
-      active_valid <= 1'b0;
     end
   end
 
@@ -272,43 +286,66 @@ module engine_ctrl #(
   assign block_end = issue_go && slot_last && vector_last && receiver == 4'd15;
   assign sample_pop = issue_go && slot == '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic issue_clk;
+  logic sample_clk;
+
+  clock_gate u_issue_gate (
+    .clk     (clk),
+    .en      (issue_go),
+    .test_en (test_mode),
+    .gclk    (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       receiver <= '0;
       vector <= '0;
       slot <= '0;
       issue_parity <= 1'b0;
-    end else if (issue_go) begin
-      if (slot_last) begin
-        slot <= '0;
-        vector <= vector + 5'd1;
-        if (vector_last) begin
-          receiver <= receiver + 4'd1;
-          issue_parity <= !issue_parity;
-        end
-      end else begin
-        slot <= slot + 3'd1;
+    end else if (slot_last) begin
+      slot <= '0;
+      vector <= vector + 5'd1;
+      if (vector_last) begin
+        receiver <= receiver + 4'd1;
+        issue_parity <= !issue_parity;
       end
+    end else begin
+      slot <= slot + 3'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= '0;
+    end else begin
+      issue_valid <= issue_go ? lane_valid : 4'b0000;
+    end
+  end
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       issue_bin <= '0;
       issue_freq <= '0;
       issue_vector <= '0;
+    end else begin
+      issue_bin <= lane_bin;
+      issue_freq <= lane_freq;
+      issue_vector <= {active_index, vector};
+    end
+  end
+
+  clock_gate u_sample_gate (
+    .clk     (clk),
+    .en      (sample_pop),
+    .test_en (test_mode),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       issue_sample <= '0;
     end else begin
-      issue_valid <= issue_go ? lane_valid : 4'b0000;
-      if (issue_go) begin
-        issue_bin <= lane_bin;
-        issue_freq <= lane_freq;
-        issue_vector <= {active_index, vector};
-      end
-      if (sample_pop) begin
-        issue_sample <= sample;
-      end
+      issue_sample <= sample;
     end
   end
 
@@ -316,13 +353,21 @@ module engine_ctrl #(
   // Recorded from the first vector of every pass. A pair is only rewritten once the current pass has
   // refilled it, so a swap still running from the previous pass never sees a smaller value.
   logic [PAIRS-1:0][2:0] last_slot;
+  logic                  last_slot_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_last_slot_gate (
+    .clk     (clk),
+    .en      (!frame_active || (issue_go && vector == '0)),
+    .test_en (test_mode),
+    .gclk    (last_slot_clk)
+  );
+
+  always_ff @(posedge last_slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_slot <= '0;
     end else if (!frame_active) begin
       last_slot <= '0;
-    end else if (issue_go && vector == '0) begin
+    end else begin
       for (int k = 0; k < PAIRS; k++) begin
         for (int lane = 0; lane < 4; lane++) begin
           if (lane_valid[lane] && lane_bin[lane][4:1] == 4'(k)) begin
@@ -386,6 +431,8 @@ module engine_ctrl #(
                 && (swap_pair != 4'(PAIRS - 1) || all_done);
   assign swap_end = swap_go && swap_pair == 4'(PAIRS - 1);
 
+  logic swap_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_count <= '0;
@@ -396,7 +443,14 @@ module engine_ctrl #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_swap_gate (
+    .clk     (clk),
+    .en      (arm || swap_go),
+    .test_en (test_mode),
+    .gclk    (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_armed <= 1'b0;
       swap_parity <= 1'b0;
@@ -415,7 +469,7 @@ module engine_ctrl #(
       swap_armed <= 1'b0;
       swap_parity <= !swap_parity;
       swap_pair <= '0;
-    end else if (swap_go) begin
+    end else begin
       swap_pair <= swap_pair + 4'd1;
     end
   end
@@ -430,11 +484,27 @@ module engine_ctrl #(
   logic       command_zero;
   logic       command_frame_last;
   logic       command_parity;                   // pass parity the fill brings
+  logic       command_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
       command_gap <= 1'b0;
+    end else begin
+      command_valid <= swap_go;
+      command_gap <= swap_go;
+    end
+  end
+
+  clock_gate u_command_gate (
+    .clk     (clk),
+    .en      (swap_go),
+    .test_en (test_mode),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
       command_pair <= '0;
       command_receiver <= '0;
       command_close <= 1'b0;
@@ -442,16 +512,12 @@ module engine_ctrl #(
       command_frame_last <= 1'b0;
       command_parity <= 1'b0;
     end else begin
-      command_valid <= swap_go;
-      command_gap <= swap_go;
-      if (swap_go) begin
-        command_pair <= swap_pair;
-        command_receiver <= swap_receiver;
-        command_close <= swap_close;
-        command_zero <= swap_zero;
-        command_frame_last <= swap_frame_last;
-        command_parity <= !swap_parity;
-      end
+      command_pair <= swap_pair;
+      command_receiver <= swap_receiver;
+      command_close <= swap_close;
+      command_zero <= swap_zero;
+      command_frame_last <= swap_frame_last;
+      command_parity <= !swap_parity;
     end
   end
 
@@ -461,23 +527,36 @@ module engine_ctrl #(
   assign bank_read_addr = {command_receiver + 4'd1, command_pair};
 
   // SPILL DESTINATION
+  logic destination_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_write <= 1'b0;
-      bank_write_addr <= '0;
       close_valid <= 1'b0;
+    end else begin
+      bank_write <= command_valid && !command_close;
+      close_valid <= command_valid && command_close;
+    end
+  end
+
+  clock_gate u_destination_gate (
+    .clk     (clk),
+    .en      (command_valid),
+    .test_en (test_mode),
+    .gclk    (destination_clk)
+  );
+
+  always_ff @(posedge destination_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_write_addr <= '0;
       close_pair <= '0;
       close_receiver <= '0;
       close_frame_last <= 1'b0;
     end else begin
-      bank_write <= command_valid && !command_close;
-      close_valid <= command_valid && command_close;
-      if (command_valid) begin
-        bank_write_addr <= {command_receiver, command_pair};
-        close_pair <= command_pair;
-        close_receiver <= command_receiver;
-        close_frame_last <= command_frame_last;
-      end
+      bank_write_addr <= {command_receiver, command_pair};
+      close_pair <= command_pair;
+      close_receiver <= command_receiver;
+      close_frame_last <= command_frame_last;
     end
   end
 
@@ -504,7 +583,16 @@ module engine_ctrl #(
   assign fill_zero = zero_fill;
   assign fill_pair = zero_fill ? command_pair : filling_pair[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic tag_clk;
+
+  clock_gate u_tag_gate (
+    .clk     (clk),
+    .en      (fill_en),
+    .test_en (test_mode),
+    .gclk    (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag <= '0;
     end else begin

@@ -4,6 +4,7 @@ module hop_monitor #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   // CLOSED RESULTS, ONE BIN A CYCLE
   input  logic                  res_valid,
@@ -98,6 +99,7 @@ module hop_monitor #(
   logic [SUMS-1:0][31:0] sums;
   logic [31:0]           current;
   logic [32:0]           total;
+  logic [31:0]           saturated;
   logic                  finish;
 
   always_comb begin
@@ -110,18 +112,30 @@ module hop_monitor #(
     total = {1'b0, current} + {16'd0, magnitude};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sums <= '0;
-    end else if (finish) begin
-      sums <= '0;
-    end else if (magnitude_valid) begin
-      for (int index = 0; index < SUMS; index++) begin
-        if (magnitude_slot == 5'(index)) begin
-          sums[index] <= total[32] ? 32'hFFFF_FFFF : total[31:0];
-        end
+  assign saturated = total[32] ? 32'hFFFF_FFFF : total[31:0];
+
+  for (genvar index = 0; index < SUMS; index++) begin : g_sum
+    logic        sum_clk;
+    logic [31:0] value;
+
+    clock_gate u_sum_gate (
+      .clk     (clk),
+      .en      (finish || (magnitude_valid && magnitude_slot == 5'(index))),
+      .test_en (test_mode),
+      .gclk    (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (finish) begin
+        value <= '0;
+      end else begin
+        value <= saturated;
       end
     end
+
+    assign sums[index] = value;
   end
 
   // FRAME NUMBERS
@@ -207,9 +221,8 @@ module hop_monitor #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting     <= '0;
-      changed     <= '0;
-      active_from <= '0;
+      waiting <= '0;
+      changed <= '0;
     end else begin
       for (int index = 0; index < SUMS; index++) begin
         if (finish && !after[index]) begin
@@ -217,14 +230,34 @@ module hop_monitor #(
         end
 
         if (frame_start && waiting[index]) begin
-          waiting[index]     <= 1'b0;
-          changed[index]     <= 1'b1;
-          active_from[index] <= started;
+          waiting[index] <= 1'b0;
+          changed[index] <= 1'b1;
         end
 
         // an arrival at the frame_start edge waits for the next frame
         if (named[3][index]) begin
           waiting[index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic activation_clk;
+
+  clock_gate u_activation_gate (
+    .clk     (clk),
+    .en      (frame_start),
+    .test_en (test_mode),
+    .gclk    (activation_clk)
+  );
+
+  always_ff @(posedge activation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_from <= '0;
+    end else begin
+      for (int index = 0; index < SUMS; index++) begin
+        if (waiting[index]) begin
+          active_from[index] <= started;
         end
       end
     end
@@ -329,8 +362,10 @@ module hop_monitor #(
   logic        tone_exempt;
   logic        tone_scheduled;
   logic        tone_tested;
+  logic        load;
   logic        decide;
 
+  assign load     = state == RUN && phase == 2'd0;
   assign decide   = state == RUN && phase == 2'd3;
   assign exchange = decide && tone_tested && best_valid;
   assign finish   = state == FINISH;
@@ -367,23 +402,34 @@ module hop_monitor #(
   end
 
   // TONE TEST
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic tone_clk;
+
+  clock_gate u_tone_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (test_mode),
+    .gclk    (tone_clk)
+  );
+
+  always_ff @(posedge tone_clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_sum       <= '0;
       tone_threshold <= '0;
       tone_exempt    <= 1'b0;
       tone_scheduled <= 1'b0;
-      tone_tested    <= 1'b0;
-    end else if (state == RUN) begin
-      if (phase == 2'd0) begin
-        tone_sum       <= sums[tone];
-        tone_threshold <= thresh[tone];
-        tone_exempt    <= claimed[{1'b0, tone}] || not_before[{1'b0, tone}];
-        tone_scheduled <= bin_scheduled[{1'b0, tone}];
-      end
-      if (phase == 2'd1) begin
-        tone_tested <= tone_scheduled && !tone_exempt && tone_sum > tone_threshold;
-      end
+    end else begin
+      tone_sum       <= sums[tone];
+      tone_threshold <= thresh[tone];
+      tone_exempt    <= claimed[{1'b0, tone}] || not_before[{1'b0, tone}];
+      tone_scheduled <= bin_scheduled[{1'b0, tone}];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_tested <= 1'b0;
+    end else if (state == RUN && phase == 2'd1) begin
+      tone_tested <= tone_scheduled && !tone_exempt && tone_sum > tone_threshold;
     end
   end
 

@@ -2,6 +2,7 @@
 module result_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // BEATS FROM THE WINDOW CLOSE
   input  logic        beat_valid,
@@ -108,14 +109,30 @@ module result_out (
   // Every accepted beat is written at the write pointer, so that res_tready reaches only the pointers
   // and not the entry enables. A beat that goes straight to the output register leaves the pointer,
   // and the entry it wrote stays free.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_data <= '0;
-      entry_last <= '0;
-    end else if (accept) begin
-      entry_data[write_pointer] <= beat_data;
-      entry_last[write_pointer] <= beat_last;
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] data;
+    logic        last;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (accept && write_pointer == 4'(index)),
+      .test_en (test_mode),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+        last <= 1'b0;
+      end else begin
+        data <= beat_data;
+        last <= beat_last;
+      end
     end
+
+    assign entry_data[index] = data;
+    assign entry_last[index] = last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -135,7 +152,17 @@ module result_out (
   end
 
   // STREAM OUTPUT REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  // res_tready reaches this enable straight from its pin, after the port's input delay.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (load_output),
+    .test_en (test_mode),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_tvalid <= 1'b0;
       res_tdata  <= '0;
@@ -148,7 +175,7 @@ module result_out (
       res_tvalid <= 1'b1;
       res_tdata  <= beat_data;
       res_tlast  <= beat_last;
-    end else if (load_output) begin
+    end else begin
       res_tvalid <= 1'b0;
       res_tdata  <= '0;
       res_tlast  <= 1'b0;

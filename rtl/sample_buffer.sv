@@ -30,10 +30,18 @@ module sample_buffer (
   logic [4:0] fetch_vector;
   logic [2:0] reserved;                         // entries queued or in flight
   logic       read_go;
+  logic       fetch_clk;
 
   assign read_go = fetch_active && !write_valid && reserved != 3'(DEPTH);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_fetch_gate (
+    .clk     (clk),
+    .en      (fetch_start || read_go),
+    .test_en (test_mode),
+    .gclk    (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
       fetch_block_half <= 1'b0;
@@ -44,7 +52,7 @@ module sample_buffer (
       fetch_block_half <= fetch_half;
       fetch_receiver <= '0;
       fetch_vector <= '0;
-    end else if (read_go) begin
+    end else begin
       fetch_vector <= fetch_vector + 5'd1;
       if (fetch_vector == 5'd31) begin
         fetch_receiver <= fetch_receiver + 4'd1;
@@ -73,22 +81,48 @@ module sample_buffer (
   logic [39:0] ram_wdata;
   logic [63:0] ram_rdata;
   logic [39:0] captured;
+  logic        ram_addr_clk;
+  logic        ram_wdata_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_en <= 1'b0;
       ram_we <= 1'b0;
-      ram_addr <= '0;
-      ram_wdata <= '0;
     end else begin
       ram_en <= write_valid || read_go;
       ram_we <= write_valid;
-      if (write_valid) begin
-        ram_addr <= write_addr;
-        ram_wdata <= write_data;
-      end else if (read_go) begin
-        ram_addr <= {fetch_block_half, fetch_vector, fetch_receiver[3:2]};
-      end
+    end
+  end
+
+  clock_gate u_ram_addr_gate (
+    .clk     (clk),
+    .en      (write_valid || read_go),
+    .test_en (test_mode),
+    .gclk    (ram_addr_clk)
+  );
+
+  always_ff @(posedge ram_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_addr <= '0;
+    end else if (write_valid) begin
+      ram_addr <= write_addr;
+    end else begin
+      ram_addr <= {fetch_block_half, fetch_vector, fetch_receiver[3:2]};
+    end
+  end
+
+  clock_gate u_ram_wdata_gate (
+    .clk     (clk),
+    .en      (write_valid),
+    .test_en (test_mode),
+    .gclk    (ram_wdata_clk)
+  );
+
+  always_ff @(posedge ram_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_wdata <= '0;
+    end else begin
+      ram_wdata <= write_data;
     end
   end
 
@@ -133,15 +167,35 @@ module sample_buffer (
 
   assign selected = captured[10*read_select[2]+:10];
 
+  for (genvar index = 0; index < DEPTH; index++) begin : g_queue
+    logic       queue_clk;
+    logic [9:0] value;
+
+    clock_gate u_queue_gate (
+      .clk     (clk),
+      .en      (read_valid[2] && write_pointer == 2'(index)),
+      .test_en (test_mode),
+      .gclk    (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= selected;
+      end
+    end
+
+    assign queue[index] = value;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
     end else begin
       if (read_valid[2]) begin
-        queue[write_pointer] <= selected;
         write_pointer <= write_pointer + 2'd1;
       end
       if (sample_pop) begin

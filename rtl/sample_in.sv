@@ -80,18 +80,30 @@ module sample_in #(
   logic        stage_valid;
   logic        stage_frame;
   logic [39:0] stage_data;
+  logic        stage_clk;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_frame <= 1'b0;
-      stage_data <= '0;
     end else begin
       stage_valid <= pin_valid;
       stage_frame <= pin_frame;
-      if (pin_valid) begin
-        stage_data <= pin_data;
-      end
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk     (gclk),
+    .en      (pin_valid),
+    .test_en (test_mode),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_data <= '0;
+    end else begin
+      stage_data <= pin_data;
     end
   end
 
@@ -108,6 +120,7 @@ module sample_in #(
   logic       block_done;
   logic       window_done;
   logic       frame_done;
+  logic       take_clk;
 
   assign start = stage_valid && stage_frame && ctrl_enable && !collecting;
   assign take = stage_valid && (collecting || start);
@@ -115,8 +128,15 @@ module sample_in #(
   assign window_done = block_done && block == cfg_blocks;
   assign frame_done = window_done && window == cfg_windows;
 
+  clock_gate u_take_gate (
+    .clk     (gclk),
+    .en      (take),
+    .test_en (test_mode),
+    .gclk    (take_clk)
+  );
+
   // The counters return to zero at the end of every frame, so a frame strobe finds them cleared.
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       collecting <= 1'b0;
       beat <= '0;
@@ -125,7 +145,7 @@ module sample_in #(
       window <= '0;
       frame_block <= '0;
       half <= 1'b0;
-    end else if (take) begin
+    end else begin
       beat <= beat + 2'd1;
       if (start) begin
         collecting <= 1'b1;
@@ -154,43 +174,60 @@ module sample_in #(
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+    end else begin
+      write_valid <= take;
+    end
+  end
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_addr <= '0;
       write_data <= '0;
     end else begin
-      write_valid <= take;
-      if (take) begin
-        write_addr <= {half, vector, beat};
-        write_data <= stage_data;
-      end
+      write_addr <= {half, vector, beat};
+      write_data <= stage_data;
     end
   end
 
   // BLOCK EVENTS
+  logic block_clk;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       block_ready <= 1'b0;
+      frame_start <= 1'b0;
+      ev_strobe_in_frame <= 1'b0;
+      ev_overrun <= 1'b0;
+    end else begin
+      block_ready <= take && block_done;
+      frame_start <= start;
+      ev_strobe_in_frame <= stage_valid && stage_frame && collecting;
+      ev_overrun <= take && beat == '0 && vector == '0 && half_busy[half];
+    end
+  end
+
+  clock_gate u_block_gate (
+    .clk     (gclk),
+    .en      (take && block_done),
+    .test_en (test_mode),
+    .gclk    (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
       block_half <= 1'b0;
       block_index <= '0;
       block_window_first <= 1'b0;
       block_window_last <= 1'b0;
       block_frame_first <= 1'b0;
       block_frame_last <= 1'b0;
-      frame_start <= 1'b0;
-      ev_strobe_in_frame <= 1'b0;
-      ev_overrun <= 1'b0;
     end else begin
-      block_ready <= take && block_done;
-      if (take && block_done) begin
-        block_half <= half;
-        block_index <= frame_block;
-        block_window_first <= block == '0;
-        block_window_last <= block == cfg_blocks;
-        block_frame_first <= block == '0 && window == '0;
-        block_frame_last <= frame_done;
-      end
-      frame_start <= start;
-      ev_strobe_in_frame <= stage_valid && stage_frame && collecting;
-      ev_overrun <= take && beat == '0 && vector == '0 && half_busy[half];
+      block_half <= half;
+      block_index <= frame_block;
+      block_window_first <= block == '0;
+      block_window_last <= block == cfg_blocks;
+      block_frame_first <= block == '0 && window == '0;
+      block_frame_last <= frame_done;
     end
   end
 

@@ -37,22 +37,34 @@ module tone_lane #(
   logic [9:0] phase_sample;
   logic [9:0] phase;
   logic [9:0] phase_next;
+  logic       phase_clk;
 
   assign phase_next = 10'(issue_freq * issue_vector);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_valid <= 1'b0;
+    end else begin
+      phase_valid <= issue_valid;
+    end
+  end
+
+  clock_gate u_phase_gate (
+    .clk     (clk),
+    .en      (issue_valid),
+    .test_en (test_mode),
+    .gclk    (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
       phase_bin <= '0;
       phase_sample <= '0;
       phase <= '0;
     end else begin
-      phase_valid <= issue_valid;
-      if (issue_valid) begin
-        phase_bin <= issue_bin;
-        phase_sample <= issue_sample;
-        phase <= phase_next;
-      end
+      phase_bin <= issue_bin;
+      phase_sample <= issue_sample;
+      phase <= phase_next;
     end
   end
 
@@ -96,38 +108,76 @@ module tone_lane #(
   logic [4:0]  address_bin;
   logic [9:0]  address_sample;
   logic [1:0]  address_quadrant;
+  logic        table_addr_clk;
+  logic        table_wdata_clk;
+  logic        address_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_en <= 1'b0;
       table_we <= 1'b0;
-      table_addr <= '0;
-      table_wdata <= '0;
     end else begin
       table_en <= phase_valid || mem_go;
       table_we <= !phase_valid && mem_go && mem_write;
-      if (phase_valid) begin
-        table_addr <= phase[7:0];
-      end else if (mem_go) begin
-        table_addr <= mem_addr;
-        table_wdata <= mem_wdata;
-      end
+    end
+  end
+
+  clock_gate u_table_addr_gate (
+    .clk     (clk),
+    .en      (phase_valid || mem_go),
+    .test_en (test_mode),
+    .gclk    (table_addr_clk)
+  );
+
+  always_ff @(posedge table_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_addr <= '0;
+    end else if (phase_valid) begin
+      table_addr <= phase[7:0];
+    end else begin
+      table_addr <= mem_addr;
+    end
+  end
+
+  clock_gate u_table_wdata_gate (
+    .clk     (clk),
+    .en      (mem_go),
+    .test_en (test_mode),
+    .gclk    (table_wdata_clk)
+  );
+
+  always_ff @(posedge table_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_wdata <= '0;
+    end else begin
+      table_wdata <= mem_wdata;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_valid <= 1'b0;
+    end else begin
+      address_valid <= phase_valid;
+    end
+  end
+
+  clock_gate u_address_gate (
+    .clk     (clk),
+    .en      (phase_valid),
+    .test_en (test_mode),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
       address_bin <= '0;
       address_sample <= '0;
       address_quadrant <= '0;
     end else begin
-      address_valid <= phase_valid;
-      if (phase_valid) begin
-        address_bin <= phase_bin;
-        address_sample <= phase_sample;
-        address_quadrant <= phase[9:8];
-      end
+      address_bin <= phase_bin;
+      address_sample <= phase_sample;
+      address_quadrant <= phase[9:8];
     end
   end
 
@@ -188,6 +238,7 @@ module tone_lane #(
   logic [4:0]         product_bin;
   logic signed [19:0] product_i;
   logic signed [19:0] product_q;
+  logic               product_clk;
 
   assign cosine_base = captured[9:0];
   assign sine_base = captured[25:16];
@@ -216,16 +267,27 @@ module tone_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+    end else begin
+      product_valid <= capture_valid;
+    end
+  end
+
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (capture_valid),
+    .test_en (test_mode),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_bin <= '0;
       product_i <= '0;
       product_q <= '0;
     end else begin
-      product_valid <= capture_valid;
-      if (capture_valid) begin
-        product_bin <= capture_bin;
-        product_i <= capture_sample * cosine;
-        product_q <= capture_sample * sine;
-      end
+      product_bin <= capture_bin;
+      product_i <= capture_sample * cosine;
+      product_q <= capture_sample * sine;
     end
   end
 
@@ -233,6 +295,7 @@ module tone_lane #(
   // The bin travels decoded, so that the register file's read and write selects start from flip-flops on
   // the accumulate path.
   logic [BINS-1:0] product_select;
+  logic            acc_clk;
 
   always_comb begin
     for (int b = 0; b < BINS; b++) begin
@@ -243,14 +306,25 @@ module tone_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_select <= '0;
+    end else begin
+      acc_select <= product_select;
+    end
+  end
+
+  clock_gate u_acc_gate (
+    .clk     (clk),
+    .en      (product_valid),
+    .test_en (test_mode),
+    .gclk    (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
       acc_i <= '0;
       acc_q <= '0;
     end else begin
-      acc_select <= product_select;
-      if (product_valid) begin
-        acc_i <= product_i;
-        acc_q <= product_q;
-      end
+      acc_i <= product_i;
+      acc_q <= product_q;
     end
   end
 

@@ -49,22 +49,34 @@ module window_close #(
   logic [3:0]  held_pair;
   logic [3:0]  held_receiver;
   logic        held_frame_last;
+  logic        held_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
+    end else begin
+      held_valid <= close_valid;
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (close_valid),
+    .test_en (test_mode),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
       held_word <= '0;
       held_pair <= '0;
       held_receiver <= '0;
       held_frame_last <= 1'b0;
     end else begin
-      held_valid <= close_valid;
-      if (close_valid) begin
-        held_word <= spill_odd;
-        held_pair <= close_pair;
-        held_receiver <= close_receiver;
-        held_frame_last <= close_frame_last;
-      end
+      held_word <= spill_odd;
+      held_pair <= close_pair;
+      held_receiver <= close_receiver;
+      held_frame_last <= close_frame_last;
     end
   end
 
@@ -76,30 +88,42 @@ module window_close #(
   logic [4:0]  select_bin;
   logic [3:0]  select_receiver;
   logic        select_frame_last;
+  logic        select_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
+    end else begin
+      select_valid <= close_valid || held_valid;
+    end
+  end
+
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .en      (close_valid || held_valid),
+    .test_en (test_mode),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
       select_i <= '0;
       select_q <= '0;
       select_bin <= '0;
       select_receiver <= '0;
       select_frame_last <= 1'b0;
+    end else if (close_valid) begin
+      select_i <= spill_even[55:28];
+      select_q <= spill_even[27:0];
+      select_bin <= {close_pair, 1'b0};
+      select_receiver <= close_receiver;
+      select_frame_last <= close_frame_last;
     end else begin
-      select_valid <= close_valid || held_valid;
-      if (close_valid) begin
-        select_i <= spill_even[55:28];
-        select_q <= spill_even[27:0];
-        select_bin <= {close_pair, 1'b0};
-        select_receiver <= close_receiver;
-        select_frame_last <= close_frame_last;
-      end else if (held_valid) begin
-        select_i <= held_word[55:28];
-        select_q <= held_word[27:0];
-        select_bin <= {held_pair, 1'b1};
-        select_receiver <= held_receiver;
-        select_frame_last <= held_frame_last;
-      end
+      select_i <= held_word[55:28];
+      select_q <= held_word[27:0];
+      select_bin <= {held_pair, 1'b1};
+      select_receiver <= held_receiver;
+      select_frame_last <= held_frame_last;
     end
   end
 
@@ -118,6 +142,8 @@ module window_close #(
   logic [31:0] baseline_wdata;
   logic [31:0] baseline_rdata;
   logic [31:0] baseline;
+  logic        baseline_addr_clk;
+  logic        baseline_wdata_clk;
 
   assign baseline_use = (close_valid && close_pair < 4'd8) || (!close_valid && held_valid && held_pair < 4'd8);
   assign baseline_use_addr = close_valid ? {close_receiver, close_pair[2:0], 1'b0} : {held_receiver, held_pair[2:0], 1'b1};
@@ -148,17 +174,41 @@ module window_close #(
     if (!rst_n) begin
       baseline_en <= 1'b0;
       baseline_we <= 1'b0;
-      baseline_addr <= '0;
-      baseline_wdata <= '0;
     end else begin
       baseline_en <= baseline_use || mem_go;
       baseline_we <= mem_go && mem_write;
-      if (baseline_use) begin
-        baseline_addr <= baseline_use_addr;
-      end else if (mem_go) begin
-        baseline_addr <= mem_addr;
-        baseline_wdata <= mem_wdata;
-      end
+    end
+  end
+
+  clock_gate u_baseline_addr_gate (
+    .clk     (clk),
+    .en      (baseline_use || mem_go),
+    .test_en (test_mode),
+    .gclk    (baseline_addr_clk)
+  );
+
+  always_ff @(posedge baseline_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      baseline_addr <= '0;
+    end else if (baseline_use) begin
+      baseline_addr <= baseline_use_addr;
+    end else begin
+      baseline_addr <= mem_addr;
+    end
+  end
+
+  clock_gate u_baseline_wdata_gate (
+    .clk     (clk),
+    .en      (mem_go),
+    .test_en (test_mode),
+    .gclk    (baseline_wdata_clk)
+  );
+
+  always_ff @(posedge baseline_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      baseline_wdata <= '0;
+    end else begin
+      baseline_wdata <= mem_wdata;
     end
   end
 
@@ -190,6 +240,7 @@ module window_close #(
   logic [3:0]         round_receiver;
   logic               round_frame_last;
   logic [11:0]        round_half;
+  logic               round_clk;
 
   // The shift is fixed while a frame runs, so its rounding constant is decoded a cycle ahead.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,20 +254,31 @@ module window_close #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_valid <= 1'b0;
+    end else begin
+      round_valid <= select_valid;
+    end
+  end
+
+  clock_gate u_round_gate (
+    .clk     (clk),
+    .en      (select_valid),
+    .test_en (test_mode),
+    .gclk    (round_clk)
+  );
+
+  always_ff @(posedge round_clk or negedge rst_n) begin
+    if (!rst_n) begin
       round_i <= '0;
       round_q <= '0;
       round_bin <= '0;
       round_receiver <= '0;
       round_frame_last <= 1'b0;
     end else begin
-      round_valid <= select_valid;
-      if (select_valid) begin
-        round_i <= {select_i[27], select_i} + {17'd0, round_half};
-        round_q <= {select_q[27], select_q} + {17'd0, round_half};
-        round_bin <= select_bin;
-        round_receiver <= select_receiver;
-        round_frame_last <= select_frame_last;
-      end
+      round_i <= {select_i[27], select_i} + {17'd0, round_half};
+      round_q <= {select_q[27], select_q} + {17'd0, round_half};
+      round_bin <= select_bin;
+      round_receiver <= select_receiver;
+      round_frame_last <= select_frame_last;
     end
   end
 
@@ -227,24 +289,36 @@ module window_close #(
   logic [4:0]         shift_bin;
   logic [3:0]         shift_receiver;
   logic               shift_frame_last;
+  logic               shift_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= round_valid;
+    end
+  end
+
+  clock_gate u_shift_gate (
+    .clk     (clk),
+    .en      (round_valid),
+    .test_en (test_mode),
+    .gclk    (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
       shift_i <= '0;
       shift_q <= '0;
       shift_bin <= '0;
       shift_receiver <= '0;
       shift_frame_last <= 1'b0;
     end else begin
-      shift_valid <= round_valid;
-      if (round_valid) begin
-        shift_i <= round_i >>> cfg_shift;
-        shift_q <= round_q >>> cfg_shift;
-        shift_bin <= round_bin;
-        shift_receiver <= round_receiver;
-        shift_frame_last <= round_frame_last;
-      end
+      shift_i <= round_i >>> cfg_shift;
+      shift_q <= round_q >>> cfg_shift;
+      shift_bin <= round_bin;
+      shift_receiver <= round_receiver;
+      shift_frame_last <= round_frame_last;
     end
   end
 
@@ -259,6 +333,7 @@ module window_close #(
   logic [4:0]         out_bin;
   logic [3:0]         out_receiver;
   logic               out_frame_last;
+  logic               out_clk;
 
   assign base_i = (shift_bin < 5'd16) ? {{14{baseline[15]}}, baseline[15:0]} : 30'd0;
   assign base_q = (shift_bin < 5'd16) ? {{14{baseline[31]}}, baseline[31:16]} : 30'd0;
@@ -285,20 +360,31 @@ module window_close #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= shift_valid;
+    end
+  end
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (shift_valid),
+    .test_en (test_mode),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_bin <= '0;
       out_receiver <= '0;
       out_frame_last <= 1'b0;
       res_i <= '0;
       res_q <= '0;
     end else begin
-      out_valid <= shift_valid;
-      if (shift_valid) begin
-        out_bin <= shift_bin;
-        out_receiver <= shift_receiver;
-        out_frame_last <= shift_frame_last;
-        res_i <= saturated_i;
-        res_q <= saturated_q;
-      end
+      out_bin <= shift_bin;
+      out_receiver <= shift_receiver;
+      out_frame_last <= shift_frame_last;
+      res_i <= saturated_i;
+      res_q <= saturated_q;
     end
   end
 
@@ -311,26 +397,50 @@ module window_close #(
 
   // PACK
   logic [31:0] even_result;
+  logic        even_clk;
+  logic        beat_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      even_result <= '0;
       beat_valid <= 1'b0;
-      beat_data <= '0;
-      beat_first <= 1'b0;
-      beat_last <= 1'b0;
       frame_closed <= 1'b0;
     end else begin
       beat_valid <= out_valid && out_bin[0];
       frame_closed <= out_valid && out_bin[0] && out_frame_last && out_receiver == 4'd15 && out_bin[4:1] == 4'(PAIRS - 1);
-      if (out_valid && !out_bin[0]) begin
-        even_result <= {res_q, res_i};
-      end
-      if (out_valid && out_bin[0]) begin
-        beat_data <= out_exists ? {res_q, res_i, even_result} : {32'd0, even_result};
-        beat_first <= out_receiver == '0 && out_bin[4:1] == '0;
-        beat_last <= out_receiver == 4'd15 && out_bin[4:1] == 4'(PAIRS - 1);
-      end
+    end
+  end
+
+  clock_gate u_even_gate (
+    .clk     (clk),
+    .en      (out_valid && !out_bin[0]),
+    .test_en (test_mode),
+    .gclk    (even_clk)
+  );
+
+  always_ff @(posedge even_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_result <= '0;
+    end else begin
+      even_result <= {res_q, res_i};
+    end
+  end
+
+  clock_gate u_beat_gate (
+    .clk     (clk),
+    .en      (out_valid && out_bin[0]),
+    .test_en (test_mode),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_data <= '0;
+      beat_first <= 1'b0;
+      beat_last <= 1'b0;
+    end else begin
+      beat_data <= out_exists ? {res_q, res_i, even_result} : {32'd0, even_result};
+      beat_first <= out_receiver == '0 && out_bin[4:1] == '0;
+      beat_last <= out_receiver == 4'd15 && out_bin[4:1] == 4'(PAIRS - 1);
     end
   end
 
