@@ -349,10 +349,13 @@ module engine_ctrl #(
     end
   end
 
-  // LAST SLOT OF EACH PAIR
+  // FIRST AND LAST SLOT OF EACH PAIR
   // Recorded from the first vector of every pass. A pair is only rewritten once the current pass has
-  // refilled it, so a swap still running from the previous pass never sees a smaller value.
+  // refilled it, so a swap still running from the previous pass never sees a smaller value. The first
+  // slot is taken once a frame, from its first pass, and orders the swap.
   logic [PAIRS-1:0][2:0] last_slot;
+  logic [PAIRS-1:0][2:0] first_slot;
+  logic [PAIRS-1:0]      first_seen;
   logic                  last_slot_clk;
 
   clock_gate u_last_slot_gate (
@@ -365,13 +368,21 @@ module engine_ctrl #(
   always_ff @(posedge last_slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_slot <= '0;
+      first_slot <= '1;
+      first_seen <= '0;
     end else if (!frame_active) begin
       last_slot <= '0;
+      first_slot <= '1;
+      first_seen <= '0;
     end else begin
       for (int k = 0; k < PAIRS; k++) begin
         for (int lane = 0; lane < 4; lane++) begin
           if (lane_valid[lane] && lane_bin[lane][4:1] == 4'(k)) begin
             last_slot[k] <= slot;
+            if (!first_seen[k]) begin
+              first_slot[k] <= slot;
+              first_seen[k] <= 1'b1;
+            end
           end
         end
       end
@@ -396,40 +407,68 @@ module engine_ctrl #(
   end
 
   // SWAP
-  logic       swap_armed;
-  logic [3:0] swap_pair;
-  logic [3:0] swap_receiver;
-  logic       swap_close;
-  logic       swap_zero;
-  logic       swap_frame_last;
-  logic       swap_go;
-  logic       swap_end;
-  logic       arm;
-  logic       pair_tag_ok;
-  logic [2:0] pair_last_slot;
-  logic       all_done;
-  logic       command_gap;
-
-  always_comb begin
-    pair_tag_ok = 1'b0;
-    pair_last_slot = '0;
-    for (int k = 0; k < PAIRS; k++) begin
-      if (swap_pair == 4'(k)) begin
-        pair_tag_ok = tag[k] == swap_parity;
-        pair_last_slot = last_slot[k];
-      end
-    end
-  end
+  // A pair may go once the last slot that names it has accumulated. Of the pairs that may go, the one that
+  // the next pass needs first goes first, so that a schedule in any bin order keeps the swap short.
+  logic             swap_armed;
+  logic [PAIRS-1:0] swap_sent;                  // pairs commanded in this swap
+  logic [3:0]       swap_count;
+  logic [3:0]       swap_pair;
+  logic [3:0]       swap_receiver;
+  logic             swap_zero;
+  logic             swap_close;
+  logic             swap_frame_last;
+  logic             swap_go;
+  logic             swap_end;
+  logic             arm;
+  logic             all_done;
+  logic             command_gap;
+  logic             close_pending;              // a closing pass's pairs wait to be read back
+  logic [PAIRS-1:0] pair_ready;
+  logic [7:0]       level_ready;
+  logic [2:0]       first_level;
+  logic             any_ready;
 
   // The last pair also waits for the last slot, so that no mark of this pass reaches the next swap.
   assign all_done = done_count == {1'b0, cfg_slots} + 4'd1;
   assign arm = issue_go && vector_last && slot == '0;
-  assign swap_go = swap_armed
+
+  always_comb begin
+    for (int k = 0; k < PAIRS; k++) begin
+      pair_ready[k] = swap_armed
+                   && !swap_sent[k]
+                   && tag[k] == swap_parity
+                   && (done_count > {1'b0, last_slot[k]} || all_done);
+    end
+  end
+
+  // PAIR CHOICE
+  always_comb begin
+    level_ready = '0;
+    for (int k = 0; k < PAIRS; k++) begin
+      if (pair_ready[k]) begin
+        level_ready[first_slot[k]] = 1'b1;
+      end
+    end
+    first_level = '0;
+    for (int level = 7; level >= 0; level--) begin
+      if (level_ready[level]) begin
+        first_level = 3'(level);
+      end
+    end
+    any_ready = level_ready != '0;
+    swap_pair = '0;
+    for (int k = PAIRS - 1; k >= 0; k--) begin
+      if (pair_ready[k] && first_slot[k] == first_level) begin
+        swap_pair = 4'(k);
+      end
+    end
+  end
+
+  assign swap_go = any_ready
                 && !command_gap
-                && pair_tag_ok
-                && (done_count > {1'b0, pair_last_slot} || all_done)
-                && (swap_pair != 4'(PAIRS - 1) || all_done);
-  assign swap_end = swap_go && swap_pair == 4'(PAIRS - 1);
+                && !close_pending
+                && (swap_count != 4'(PAIRS - 1) || all_done);
+  assign swap_end = swap_go && swap_count == 4'(PAIRS - 1);
 
   logic swap_clk;
 
@@ -454,37 +493,42 @@ module engine_ctrl #(
     if (!rst_n) begin
       swap_armed <= 1'b0;
       swap_parity <= 1'b0;
-      swap_pair <= '0;
+      swap_sent <= '0;
+      swap_count <= '0;
       swap_receiver <= '0;
       swap_close <= 1'b0;
       swap_zero <= 1'b0;
       swap_frame_last <= 1'b0;
     end else if (arm) begin
       swap_armed <= 1'b1;
+      swap_sent <= '0;
+      swap_count <= '0;
       swap_receiver <= receiver;
       swap_close <= active_window_last;
       swap_zero <= (receiver == 4'd15) ? active_window_last : active_window_first;
       swap_frame_last <= active_frame_last;
-    end else if (swap_end) begin
-      swap_armed <= 1'b0;
-      swap_parity <= !swap_parity;
-      swap_pair <= '0;
     end else begin
-      swap_pair <= swap_pair + 4'd1;
+      for (int k = 0; k < PAIRS; k++) begin
+        if (swap_pair == 4'(k)) begin
+          swap_sent[k] <= 1'b1;
+        end
+      end
+      swap_count <= swap_count + 4'd1;
+      if (swap_end) begin
+        swap_armed <= 1'b0;
+        swap_parity <= !swap_parity;
+      end
     end
   end
 
   // SWAP COMMAND
-  // Commands go out every second cycle, because a bank spill writes in the cycle after its fill read and
-  // the window close takes two cycles a pair.
+  // Commands go out every second cycle, because a bank spill writes in the cycle after its fill read.
   logic       command_valid;
   logic [3:0] command_pair;
   logic [3:0] command_receiver;
-  logic       command_close;
   logic       command_zero;
-  logic       command_frame_last;
-  logic       command_parity;                   // pass parity the fill brings
   logic       command_clk;
+  logic       fill_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -507,74 +551,139 @@ module engine_ctrl #(
     if (!rst_n) begin
       command_pair <= '0;
       command_receiver <= '0;
-      command_close <= 1'b0;
       command_zero <= 1'b0;
-      command_frame_last <= 1'b0;
-      command_parity <= 1'b0;
     end else begin
       command_pair <= swap_pair;
       command_receiver <= swap_receiver;
-      command_close <= swap_close;
       command_zero <= swap_zero;
-      command_frame_last <= swap_frame_last;
-      command_parity <= !swap_parity;
     end
   end
 
   assign spill_en = command_valid;
   assign spill_pair = command_pair;
-  assign bank_read = command_valid && !command_zero;
-  assign bank_read_addr = {command_receiver + 4'd1, command_pair};
+  assign fill_read = command_valid && !command_zero;
 
-  // SPILL DESTINATION
-  logic destination_clk;
+  // SPILL
+  // Every spill goes to the banks, closing passes too, because the swap no longer runs in bin order.
+  logic spill_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_write <= 1'b0;
-      close_valid <= 1'b0;
     end else begin
-      bank_write <= command_valid && !command_close;
-      close_valid <= command_valid && command_close;
+      bank_write <= command_valid;
     end
   end
 
-  clock_gate u_destination_gate (
+  clock_gate u_spill_gate (
     .clk     (clk),
     .en      (command_valid),
     .test_en (test_mode),
-    .gclk    (destination_clk)
+    .gclk    (spill_clk)
   );
 
-  always_ff @(posedge destination_clk or negedge rst_n) begin
+  always_ff @(posedge spill_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_write_addr <= '0;
-      close_pair <= '0;
-      close_receiver <= '0;
-      close_frame_last <= 1'b0;
     end else begin
       bank_write_addr <= {command_receiver, command_pair};
-      close_pair <= command_pair;
-      close_receiver <= command_receiver;
-      close_frame_last <= command_frame_last;
     end
   end
+
+  // CLOSE READ
+  // After a closing pass's swap, its pairs are read back from the banks in bin order, one every second
+  // cycle, and the next swap waits until they are all read. The window close takes the bank read data
+  // three cycles after each read.
+  logic [3:0] close_job_receiver;
+  logic       close_job_frame_last;
+  logic [3:0] close_read_pair;
+  logic       close_read;
+  logic       close_gap;
+  logic       close_read_last;
+  logic [2:0] close_stage;
+  logic [2:0][3:0] close_stage_pair;
+  logic       close_job_clk;
+  logic       close_stage_clk;
+
+  assign close_read = close_pending
+                   && !close_gap
+                   && !command_valid
+                   && !bank_write;
+  assign close_read_last = close_read && close_read_pair == 4'(PAIRS - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_pending <= 1'b0;
+      close_gap <= 1'b0;
+      close_stage <= '0;
+    end else begin
+      if (swap_end && swap_close) begin
+        close_pending <= 1'b1;
+      end else if (close_read_last) begin
+        close_pending <= 1'b0;
+      end
+      close_gap <= close_read;
+      close_stage <= {close_stage[1:0], close_read};
+    end
+  end
+
+  clock_gate u_close_job_gate (
+    .clk     (clk),
+    .en      ((swap_end && swap_close) || close_read),
+    .test_en (test_mode),
+    .gclk    (close_job_clk)
+  );
+
+  always_ff @(posedge close_job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_job_receiver <= '0;
+      close_job_frame_last <= 1'b0;
+      close_read_pair <= '0;
+    end else if (swap_end && swap_close) begin
+      close_job_receiver <= swap_receiver;
+      close_job_frame_last <= swap_frame_last;
+      close_read_pair <= '0;
+    end else begin
+      close_read_pair <= close_read_pair + 4'd1;
+    end
+  end
+
+  clock_gate u_close_stage_gate (
+    .clk     (clk),
+    .en      (close_stage != '0 || close_read),
+    .test_en (test_mode),
+    .gclk    (close_stage_clk)
+  );
+
+  always_ff @(posedge close_stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_stage_pair <= '0;
+    end else begin
+      close_stage_pair <= {close_stage_pair[1:0], close_read_pair};
+    end
+  end
+
+  assign close_valid = close_stage[2];
+  assign close_pair = close_stage_pair[2];
+  assign close_receiver = close_job_receiver;
+  assign close_frame_last = close_job_frame_last;
+
+  // BANK READ
+  assign bank_read = fill_read || close_read;
+  assign bank_read_addr = close_read ? {close_job_receiver, close_read_pair} : {command_receiver + 4'd1, command_pair};
 
   // FILL
   logic [2:0]      filling_valid;
   logic [2:0][3:0] filling_pair;
-  logic [2:0]      filling_parity;
   logic            zero_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filling_valid <= '0;
       filling_pair <= '0;
-      filling_parity <= '0;
     end else begin
-      filling_valid <= {filling_valid[1:0], bank_read};
+      filling_valid <= {filling_valid[1:0], fill_read};
       filling_pair <= {filling_pair[1:0], command_pair};
-      filling_parity <= {filling_parity[1:0], command_parity};
     end
   end
 
@@ -583,11 +692,14 @@ module engine_ctrl #(
   assign fill_zero = zero_fill;
   assign fill_pair = zero_fill ? command_pair : filling_pair[2];
 
+  // PASS TAGS
+  // A pair's tag turns with its swap command. A slot that issues in the command's cycle accumulates six
+  // cycles later, after the fill has been written three cycles after the command.
   logic tag_clk;
 
   clock_gate u_tag_gate (
     .clk     (clk),
-    .en      (fill_en),
+    .en      (swap_go),
     .test_en (test_mode),
     .gclk    (tag_clk)
   );
@@ -597,11 +709,8 @@ module engine_ctrl #(
       tag <= '0;
     end else begin
       for (int k = 0; k < PAIRS; k++) begin
-        if (zero_fill && command_pair == 4'(k)) begin
-          tag[k] <= command_parity;
-        end
-        if (filling_valid[2] && filling_pair[2] == 4'(k)) begin
-          tag[k] <= filling_parity[2];
+        if (swap_pair == 4'(k)) begin
+          tag[k] <= !swap_parity;
         end
       end
     end
@@ -626,7 +735,8 @@ module engine_ctrl #(
              || swap_armed
              || command_valid
              || bank_write
-             || close_valid
+             || close_pending
+             || close_stage != '0
              || filling_valid != '0
              || mark_valid != '0
              || drain != '0;

@@ -8,13 +8,13 @@ module window_close #(
 
   input  logic [3:0]         cfg_shift,
 
-  // SPILLED PAIRS
+  // CLOSED PAIRS FROM THE BANKS
   input  logic               close_valid,
   input  logic [3:0]         close_pair,
   input  logic [3:0]         close_receiver,
   input  logic               close_frame_last,
-  input  logic [55:0]        spill_even,
-  input  logic [55:0]        spill_odd,
+  input  logic [55:0]        pair_even,
+  input  logic [55:0]        pair_odd,
 
   // BASELINE ACCESS FROM THE REGISTERS
   input  logic               mem_req,
@@ -73,7 +73,7 @@ module window_close #(
       held_receiver <= '0;
       held_frame_last <= 1'b0;
     end else begin
-      held_word <= spill_odd;
+      held_word <= pair_odd;
       held_pair <= close_pair;
       held_receiver <= close_receiver;
       held_frame_last <= close_frame_last;
@@ -113,8 +113,8 @@ module window_close #(
       select_receiver <= '0;
       select_frame_last <= 1'b0;
     end else if (close_valid) begin
-      select_i <= spill_even[55:28];
-      select_q <= spill_even[27:0];
+      select_i <= pair_even[55:28];
+      select_q <= pair_even[27:0];
       select_bin <= {close_pair, 1'b0};
       select_receiver <= close_receiver;
       select_frame_last <= close_frame_last;
