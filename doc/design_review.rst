@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work from the hand-off sheet and the plan
 alone, by working concrete cases through it. A second reading of the plan added
-the cases R1 to R4. Each row gives the failing case, its severity, the fix that
+the cases R1 to R4, and a review of the later change to the swap order the
+cases R5 to R8. Each row gives the failing case, its severity, the fix that
 the plan and the specification took, and the test or run that covers it. The
 bench runs are named as in ``design.json``.
 
@@ -131,6 +132,42 @@ bench runs are named as in ``design.json``.
        beat in the strobe's cycle waits for the next strobe.
      - ``hop_edge``: the next frame's strobe one cycle before, in the cycle of,
        and after each of two hop beats
+   * - R5
+     - The swap in order of readiness: a close read of pair ``k`` could reach
+       the bank before that pair's spill, and a bank cycle without a command
+       is not free while fills read.
+     - serious
+     - A closing pass's reads start after the swap's last spill is written,
+       and the next swap waits until they end.
+     - every run with a window of several blocks (``workload``, ``long``)
+   * - R6
+     - The swap in order of readiness: a pair that no slot names has no first
+       or last slot, so it might never be swapped and the close would read
+       stale bank words.
+     - moderate
+     - Every pair goes in every swap; an unnamed pair may go from the first
+       accumulate and comes after the named ones.
+     - ``short`` (one slot, 20 unscheduled bins)
+   * - R7
+     - The swap after a block's last pass must not wait for the next block,
+       or the frame never closes.
+     - moderate
+     - None needed: the swap starts with the pass's last sample. Stated in the
+       plan.
+     - ``short``, ``idle_start`` (frames that end with no further samples)
+   * - R8
+     - The throughput bound of ``2P + 5`` cycles a pass exceeds the 32 cycles of
+       slack from 27 bins on, not only at 29 and 30.
+     - minor
+     - Stated in the plan and the interface document; ``BINS`` is 24.
+     - ``worst_schedule``; ``make bench30``
+
+The swap in order of readiness was reviewed from the plan and interface
+document alone. The review also found sound the pair readiness, the stall
+bound, the fill, spill and tag timing, the bank addresses of the close reads,
+the result order and ``res_tlast``, the one- and eight-slot cases, result
+bursts, the hop monitor's use of closed results, sample overrun and reset in
+mid-frame.
 
 Checked and found sound in the first review: macro sizes and total macro area
 (526,984 um²), the standard-cell estimate against the core at 48%, macro rows,

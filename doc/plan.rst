@@ -153,39 +153,73 @@ transport stage E5 gives that wire a cycle of its own.
 Swap timeline
 -------------
 
-Each register-file entry carries a tag that says which receiver pass it holds.
+Each register-file pair carries a tag that says which receiver pass it holds.
 A slot issues only when every valid lane's bin holds the current pass. Between
 passes the swap runs pair by pair (bins ``2k`` and ``2k+1``, one in each bank):
 
-1. A pair is spilled once the last slot that names either of its bins has
-   accumulated in the receiver's last sample. Each bin's last slot is computed
-   from the schedule when a frame starts.
-2. The spill reads the pair through the two spill ports and writes it into
-   the banks at the old receiver's address, or sends it to the window close
-   at one bin a cycle.
-3. The fill reads the pair for the next receiver (or writes zeros in a
-   window's first block) through the two fill ports and sets the tags.
+1. The swap after a pass starts with its last sample, whether or not the next
+   block has arrived. A pair may go once the last slot that names either of its
+   bins has accumulated in that sample. Each pair's first and last slot are
+   recorded from the first sample of a pass; a pair that no slot names may go
+   from the first accumulate on, and comes after the named ones.
+2. Every pair goes in every swap. Of the pairs that may go, the one whose
+   first slot is earliest goes first (the lowest pair among equals), because
+   the next receiver's first sample needs it first. One pair goes every second
+   cycle: its command spills the pair through the two spill ports into the
+   banks at the old receiver's address and reads the next receiver's pair,
+   which the fill ports write three cycles later (or writes zeros in a
+   window's first block).
+3. The pair's tag turns with its command. A slot that issues in that cycle
+   reaches the register file six cycles later, after the fill.
 
-With the bins in ascending order across the slots, a pair is spilled about two
-cycles after the previous one, so slot ``s`` of the next receiver's first
-sample waits about ``4s`` cycles for its bins. At 30 bins and 8 slots the last
-slot lands about 28 cycles after the first, which gives about 284 cycles a
-receiver against the 288 available (4,608 / 16). At 24 bins and 6 slots a
-receiver takes about 220 cycles. The bench figure ``vector_cycles`` (cycles from
-a window's last sample beat to its ``res_tlast``, divided by 32) must stay at
-or below 144.
+The swap's order follows the schedule, so the window close cannot take the
+pairs from the spill ports. After a window's last pass, once the swap's last
+spill has been written, the pairs are read back from the banks in bin order,
+one every second cycle, and the next swap waits until they are all read. A
+command holds both banks for two cycles (fill read, then spill write), so reads
+and swap commands never share a bank cycle. With eight slots the reads end long
+before the next swap; with one slot they lengthen a pass by about ``2P``
+cycles, well within its budget.
+
+With eight slots a pass takes 256 cycles of issue and the budget is 288
+(4,608 / 16), so the swap may stall the next pass by 32 cycles. Every pair is
+ready at the latest seven cycles after the last slot of the last sample issues,
+and from then on one goes every second cycle, so the stall is at most
+``2P + 5`` cycles. At 24 bins a block therefore takes at most
+16 × (256 + 29) = 4,560 cycles, 142.5 a vector, for every legal schedule; with
+fewer slots the budget is larger than any stall. The bench figure
+``vector_cycles`` (cycles from a window's last sample beat to its
+``res_tlast``, divided by 32) also counts the last receiver's close, and must
+stay at or below 144. The worst schedules found at 24 bins gave 142.
+
+The bound stays within the 32 cycles while ``2P + 5`` does, that is up to 26
+bins. At 27 and 28 bins it is 144.5 cycles a vector and at 29 and 30 bins
+145.5, against the sheet's statement that 28 bins, and even 30, fit in 144. At
+30 bins the workload schedule (bins in ascending order) and a descending one
+gave 141, but a schedule whose first four slots name all 15 pairs and whose
+later slots name some of them again gave 145. The banks move one bin a cycle
+each, so the stall cannot fall much below ``2P`` for such schedules. At the
+chosen 24 bins every legal schedule keeps the rate.
 
 Size
 ----
 
-``BINS`` sizes the register file and most of the area. The first synthesis at
-28 bins gave 51,240 logic cells (buffers and ties aside) and 8,486 registers,
-against the sheet's estimate of about 31,000 cells. At 24 bins it gave 46,458
-cells, which is the nearest to the estimate that the accepted range allows, so
-``BINS`` is 24: 16 drive, 4 stylus and 4 listen bins, in six slots. The estimate
-left out the register-map storage (schedule, three frequency tables,
-thresholds), the 17-entry result FIFO and the hop sums, which together take
-about 19,000 cells. The runs record has the counts.
+``BINS`` sizes the register file and most of the area. The sheet's figure of
+about 31,000 cells is an estimate made before the RTL. The first synthesis at
+28 bins gave 51,240 logic cells (buffers and ties aside) and 8,486 registers.
+At 24 bins it gave 46,458 cells, the nearest to the estimate that the accepted
+range allows, so ``BINS`` is 24: 16 drive, 4 stylus and 4 listen bins, in six
+slots (run record 01).
+
+Since group clock gates replaced the hold multiplexers after freeze, the design
+at 24 bins synthesizes to 38,838 logic cells and 8,030 registers (run record
+12). That count is the design's size; nothing was added or left out to move
+it. The estimate left out most of the storage outside the register file and
+the banks: the three frequency tables (720 bits), the thresholds (512), the
+schedule (256), the 16-entry result FIFO with its extra entry (about 1,100) and
+the hop sums (640), about 3,200 registers with their scan and gating, and the
+fill, spill and accumulate multiplexers of a register file that has six write
+ports.
 
 Clocks
 ------
@@ -258,6 +292,13 @@ south:
      - 10 um, rounded up to whole sites and rows
 
 Later RTL changes need a reason from a report, a review or a failing test.
+Such a change leaves the outline as it is. The 48% is the starting utilization
+that sized the outline from the frozen netlist, not a figure to hold: the
+floorplan check holds the die and core to the fixed sizes, the aspect ratio and
+the pin sides, reports the utilization beside the 48% start, and fails when it
+rises above the start by more than 2 points, since the cells would then no
+longer fit the planned density. With the group clock gates the placed
+utilization is 46.4% (run record 12).
 
 .. list-table::
    :header-rows: 1
