@@ -121,9 +121,17 @@ $(LAYOUT)/10_global_route.odb: $(SUMS)/global_route.sum
 $(SUMS)/route.sum: $(LAYOUT)/10_global_route.odb flow/route.tcl $(COMMON) FORCE
 	@$(call remember,$@,$(LAYOUT)/10_global_route.odb flow/route.tcl $(COMMON))
 
-$(FINAL)/$(TOP).def: $(SUMS)/route.sum
+$(LAYOUT)/11_route.odb: $(SUMS)/route.sum
 	$(call logged,$(call lay_out,flow/route.tcl),route)
 	@head -3 $(REPORTS)/route_timing.rpt
+
+# The last misses, as the sign-off reads them, are repaired on the routed database.
+$(SUMS)/eco.sum: $(LAYOUT)/11_route.odb flow/eco.tcl $(COMMON) FORCE
+	@$(call remember,$@,$(LAYOUT)/11_route.odb flow/eco.tcl $(COMMON))
+
+$(FINAL)/$(TOP).def: $(SUMS)/eco.sum
+	$(call logged,$(call lay_out,flow/eco.tcl),eco)
+	@grep -A4 '^worst slack max' $(REPORTS)/eco_timing.rpt | head -5
 
 # GDS
 # The routed DEF is streamed with the kit's cell and SRAM layouts.
@@ -199,7 +207,7 @@ ci: ci-signoff ci-flow
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/so_full
 
-signoff: gds netlist
+signoff: gds netlist views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF)' $(LOGS)/signoff.log; exit $$status
 	$(MAKE) check CHECK_STAGE=8_placed
@@ -210,3 +218,10 @@ clean:
 		$(BUILD)/routed.png
 include tools/sim.mk
 include tools/checks.mk
+include tools/views.mk
+
+# PIN TABLE
+# The outline, pin and supply tables of the integration notes are written from the routed DEF.
+.PHONY: pin-table
+pin-table: $(FINAL)/$(TOP).def flow/pin_table.py
+	python3 flow/pin_table.py --def $< --doc doc/integration.rst

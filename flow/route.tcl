@@ -19,9 +19,6 @@ foreach net {VDD VSS} {
 
 # The router's patches are lost once parasitics are extracted, so the layout is written first.
 save_stage 11_route
-file mkdir [file join $build_dir final]
-write_db [file join $build_dir final $design.odb]
-write_def [file join $build_dir final $design.def]
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $kit_platform/IHP_rcx_patterns.rules
