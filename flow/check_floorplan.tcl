@@ -43,8 +43,12 @@ if {abs($width - $core_width) > 0.001 || abs($height - $core_height) > 0.001} {
 }
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-set fixed_die_width [expr {$core_width + 2 * $core_margin}]
-set fixed_die_height [expr {$core_height + 2 * $core_margin}]
+# The margins are rounded up to whole sites and rows, as the floorplan draws them.
+set site_master [[lindex [[ord::get_db] getLibs] 0] findSite $site]
+set site_width [microns [$site_master getWidth]]
+set row_height [microns [$site_master getHeight]]
+set fixed_die_width [expr {$core_width + 2 * ceil($core_margin / $site_width) * $site_width}]
+set fixed_die_height [expr {$core_height + 2 * ceil($core_margin / $row_height) * $row_height}]
 if {abs($die_width - $fixed_die_width) > 0.001 || abs($die_height - $fixed_die_height) > 0.001} {
     lappend faults [format "die %.2f x %.2f um is not the fixed %.2f x %.2f um" \
         $die_width $die_height $fixed_die_width $fixed_die_height]
