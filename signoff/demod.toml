@@ -79,3 +79,56 @@ reason = "held from before the request rises until its acknowledge, and captured
 scheme = "qualified"
 from = ["u_apb_cdc.rsp_rdata", "u_apb_cdc.rsp_error"]
 reason = "held while the acknowledge is high, and taken once the synchronized acknowledge is seen"
+
+# PLANTED FAULTS
+# Each patch makes the flow write one damaged file, the final netlist or the placed database, and the command
+# runs one of the project's own checks on it in a folder of its own. The copy that a fault is planted in lacks
+# most large built files, so -o keeps make from rebuilding the layout behind the damaged file.
+[[fault]]
+patch = "signoff/faults/scan_flop_bypassed.patch"
+build = "make netlist -o build/flow/final/demod.def"
+command = "make scan-sim -o build/flow/final/demod.v CHECKS=build/faults/scan_sim"
+says = "scan cells shift, the netlist has"
+needs = ["build/flow/final/demod.odb", "build/flow/final/demod.v"]
+
+[[fault]]
+patch = "signoff/faults/tvalid_without_reset.patch"
+build = "make netlist -o build/flow/final/demod.def"
+command = "make four-state -o build/flow/final/demod.v CHECKS=build/faults/four_state"
+says = "unknown output"
+needs = ["build/flow/final/demod.odb", "build/flow/final/demod.v"]
+
+[[fault]]
+patch = "signoff/faults/hop_valid_north.patch"
+build = "make place THREADS=4 -o build/flow/layout/7_stitch.odb"
+command = "make check THREADS=4 -o build/flow/layout/8_placed.odb"
+says = "hop_valid is on the other edge"
+needs = ["build/flow/layout/7_stitch.odb", "build/flow/layout/8_placed.odb"]
+
+# The power bench is compiled and run twice, with and without the fault, which takes about 25 minutes.
+[[fault]]
+patch = "signoff/faults/root_gate_held_open.patch"
+build = "make netlist -o build/flow/final/demod.def"
+command = "make power-ratio -o build/flow/final/demod.v CHECKS=build/faults/power_ratio"
+says = "power ratio fail"
+needs = ["build/flow/final/demod.odb", "build/flow/final/demod.v"]
+release = true
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models are the ones that make views writes from the routed database.
+[[rebuilt]]
+committed = "views/demod.lef"
+built = "build/views/demod.lef"
+
+[[rebuilt]]
+committed = "views/demod_*.lib"
+built = "build/views/demod_*.lib"
+
+# A pin of the built abstract is moved off its place in the routed DEF. The views check reads only built
+# files, so it runs on the damaged copy as it stands.
+[[fault]]
+patch = "signoff/faults/views_moved_pin.patch"
+command = "make check-views"
+says = "FAIL lef pins"
+needs = ["build/flow/final/demod.def", "build/views/demod.lef", "build/views/demod_slow.lib",
+    "build/views/demod_fast.lib"]
