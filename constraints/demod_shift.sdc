@@ -61,8 +61,8 @@ set_max_delay 6.944 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 # No hold relation from pclk to clk either.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# In scan mode both resets bypass their synchronizers and reach every flip-flop asynchronously. The tester
-# changes them like the other inputs, within half of the 40 ns shift period, so their paths get the other half.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# In scan mode both resets bypass their synchronizers and reach every flip-flop asynchronously, so their
+# paths keep the one-period bound.
+set_max_delay 6.944 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -66,3 +66,44 @@ foreach corner {slow fast} {
     }
 }
 close $report
+
+# GATED REGISTERS
+# Each clk register is traced back to the clock port, counting the clock gates on the way: one for the root
+# gate or the sample-bus gate alone, two or more behind a group gate.
+proc gates_above {iterm} {
+    set gates 0
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            incr gates
+            set input [$inst findITerm CLK]
+        } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+            set input [$inst findITerm A]
+        } else {
+            error "clock of [[$iterm getInst] getName] passes $master [$inst getName]"
+        }
+        set net [$input getNet]
+    }
+    return $gates
+}
+
+set counts [dict create 0 0 1 0 2 0]
+foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+    }
+    set gates [expr {min(2, [gates_above [sta::sta_to_db_pin $pin]])}]
+    dict incr counts $gates
+}
+set report [open [file join $build_dir reports clock.rpt] a]
+puts $report ""
+puts $report [format "clk registers: %d free, %d behind one gate, %d behind a group gate" \
+    [dict get $counts 0] [dict get $counts 1] [dict get $counts 2]]
+close $report

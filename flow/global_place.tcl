@@ -47,6 +47,26 @@ place_inst -name [$root_flop getName] -location [list [microns $flop_x] [microns
     -orientation [$gate_row getOrient] -status FIRM
 puts [format "root gate at %.2f %.2f um, enable flop at %.2f um" [microns $gate_x] [microns $gate_y] [microns $flop_x]]
 
+# RESET SYNCHRONIZER
+# The clk reset synchronizer and its scan-mode bypass sit beside the root gate, next to the rst_n pin. In scan
+# mode rst_n reaches every flip-flop through the bypass within one clk period, and placed among its loads the
+# bypass took a third of that period before the reset's buffer tree began.
+set held_net [get_nets -of_objects [get_pins u_rst_sync_clk.held*/Q]]
+set bypass {}
+foreach cell [get_cells -of_objects [get_pins -of_objects $held_net -filter "direction == input"]] {
+    if {![[[db_inst $cell] getMaster] isSequential]} {
+        lappend bypass $cell
+    }
+}
+set reset_x [expr {$gate_x + [[$root_gate getMaster] getWidth] + 2 * $site_width}]
+foreach cell [concat [get_cells u_rst_sync_clk.meta*] [get_cells u_rst_sync_clk.held*] $bypass] {
+    set inst [db_inst $cell]
+    place_inst -name [$inst getName] -location [list [microns $reset_x] [microns $gate_y]] \
+        -orientation [$gate_row getOrient] -status FIRM
+    puts [format "%s at %.2f %.2f um" [$inst getName] [microns $reset_x] [microns $gate_y]]
+    set reset_x [expr {$reset_x + [[$inst getMaster] getWidth] + 2 * $site_width}]
+}
+
 # LANE REGIONS
 # Each lane's table address, capture and multiply stages stay under its own tone table. Only the transport
 # registers (acc_*) and their clock gate are left free, so that the distance to the register file lies in a
@@ -61,7 +81,8 @@ foreach {lane table} {0 TT0 1 TT1 2 TT2 3 TT3} {
             lappend members $inst
         }
     }
-    set products [get_pins -of_objects [get_cells u_lane$lane.product_*] -filter "direction == input"]
+    # Only the data inputs are traced: the reset pins' fan-in would pull the reset synchronizer's bypass in.
+    set products [get_pins -of_objects [get_cells u_lane$lane.product_*] -filter "name == D"]
     foreach cell [get_fanin -to $products -flat -only_cells] {
         set inst [db_inst $cell]
         if {[[$inst getMaster] getType] eq "CORE" && ![[$inst getMaster] isSequential]} {
