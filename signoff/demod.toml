@@ -1,4 +1,8 @@
 include = "signoff/demod.limits.toml"
+
+# The RTL comparison's SAT sweep needs about 140 s on this netlist and was cut off at the default time-out,
+# which left register bits that it proves to random cycles. Three times every time-out lets it finish.
+patience = 3
 design = "design.json"
 
 [files]
