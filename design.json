@@ -59,7 +59,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=short +case=short",
       "+test=long +case=long",
       "+test=saturate +case=saturate",
       "+test=hop +case=hop",
@@ -69,7 +68,8 @@
       "+test=reset_clk +case=short",
       "+test=reset_pclk +case=short",
       "+test=apb_rules +case=short",
-      "+test=hop_edge +case=hop_edge"
+      "+test=hop_edge +case=hop_edge",
+      "+test=worst_schedule +case=worst_schedule"
     ]
   },
   "spec": "doc/interface.rst",

@@ -147,14 +147,15 @@ bench runs are named as in ``design.json``.
      - moderate
      - Every pair goes in every swap; an unnamed pair may go from the first
        accumulate and comes after the named ones.
-     - ``short`` (one slot, 20 unscheduled bins)
+     - ``apb_rules`` on the case ``short`` (one slot, 20 unscheduled bins)
    * - R7
      - The swap after a block's last pass must not wait for the next block,
        or the frame never closes.
      - moderate
      - None needed: the swap starts with the pass's last sample. Stated in the
        plan.
-     - ``short``, ``idle_start`` (frames that end with no further samples)
+     - ``apb_rules`` on the case ``short``, ``idle_start`` (frames that end with
+       no further samples)
    * - R8
      - The throughput bound of ``2P + 5`` cycles a pass exceeds the 32 cycles of
        slack from 27 bins on, not only at 29 and 30.

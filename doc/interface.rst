@@ -346,6 +346,35 @@ A frame *runs* from its first beat until its hop step has ended, and
 ``STATUS.FRAME_ACTIVE`` reads 1 meanwhile. With back-to-back frames the block
 runs without a break.
 
+Engine clock in idle
+--------------------
+
+The engine runs on ``clk`` behind one root clock gate, which must be closed
+whenever the block has no work, because the specification's idle power limit
+allows little more than the clock root. While no frame runs, the gate passes
+no ``clk`` edge later than the one listed for the latest of these events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Last edge passed
+   * - A sample beat that starts no frame and joins none, taken at edge ``B``
+     - ``B`` + 3
+   * - ``STATUS.FRAME_ACTIVE`` cleared at the end of a hop step, at edge ``F``
+     - ``F`` + 1
+   * - The last waiting result beat taken (``res_tvalid`` and ``res_tready``
+       high at edge ``A``)
+     - ``A`` + 1
+   * - An APB transfer that the ``clk`` side answers, whose ``apb_pready``
+       rises at ``pclk`` edge ``R``
+     - The fourth ``clk`` edge after ``R``
+
+Edges are counted as in Transfer timing. A result beat that waits on the
+stream keeps the gate open, and so does an APB transfer from the edge after
+the ``clk`` side sees its request (edge ``C`` + 1 if the gate is open then,
+else ``C`` + 2).
+
 APB
 ---
 
@@ -366,6 +395,47 @@ cuts short completes with ``apb_pslverr`` and may or may not have taken effect,
 so the firmware repeats it. Reads of fields that are not listed return 0, and
 writes to read-only registers (``FRAMES``, ``INFO``) complete normally and have
 no effect.
+
+Transfer timing
+---------------
+
+A transfer crosses into ``clk`` as a request and returns as an acknowledge,
+each through two flip-flops. The rules below count rising edges of the named
+clock after an event. An edge at the same instant as the event does not count.
+On silicon, an edge within a flip-flop's setup and hold window of the event
+may count either way.
+
+* The slave starts a transfer at the first ``pclk`` edge of its access phase
+  at which it can take one (edge ``S``).
+* The ``clk`` side sees the request at the second ``clk`` edge after ``S``
+  (edge ``C``) and answers at edge ``C`` + ``N``, with ``N`` from the table.
+* ``apb_pready`` rises at the third ``pclk`` edge after the answer, so the
+  transfer completes at the fourth.
+* The ``clk`` side drops its acknowledge at the third ``clk`` edge after the
+  ``pclk`` edge at which ``apb_pready`` rose. The slave can start the next
+  transfer from the fourth ``pclk`` edge after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - ``N``, engine clock stopped
+     - ``N``, engine clock running
+   * - Register access, or any transfer that the ``clk`` side refuses
+     - 4
+     - 3
+   * - Tone-table or baseline access while no frame runs
+     - 8
+     - 7
+
+The engine clock counts as running if the root gate passes edge ``C`` + 1 for
+other work (see Engine clock in idle). While a frame runs, a baseline access
+also waits while a close reads the baselines of one receiver's drive bins, for
+at most 16 ``clk`` cycles, so ``N`` is at most 23. With ``pclk`` at a third of
+the ``clk`` frequency and the engine clock stopped, a register transfer has
+five wait states and a table or baseline transfer seven. The next transfer
+starts three ``pclk`` cycles after the previous one completes at the earliest,
+so an access phase that follows at once gets one more wait state.
 
 Register map
 ------------
@@ -519,6 +589,26 @@ First access after a reset
   side has seen the reset end). It is never lost, never answered with the
   response of an older transfer, and never takes effect without an OKAY
   response unless it is cut short by a new reset.
+
+  The first transfer that the block takes starts at a fixed edge after the
+  reset input rises, with edges counted as in Transfer timing:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Reset released
+       - First transfer started at
+       - An access phase that begins earlier
+     * - ``rst_n``
+       - The third ``pclk`` edge after the fifth ``clk`` edge
+       - Completes at its second edge with ``apb_pslverr`` and has no effect
+     * - ``presetn``
+       - The seventh ``pclk`` edge
+       - Waits with ``apb_pready`` low and starts at that edge
+
+  After ``rst_n`` the sample bus takes no beat until ``CTRL.ENABLE`` has been
+  written 1 again. ``presetn`` does not affect the sample bus, the stream or
+  the tone updates.
 
 Test mode
 ---------

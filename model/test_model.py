@@ -306,7 +306,7 @@ class Files(unittest.TestCase):
     def test_cases_match_array_model(self):
         with tempfile.TemporaryDirectory() as folder:
             for bins in (25, 28):
-                for name in ("workload", "short", "long", "twice", "saturate", "idle_start"):
+                for name in ("workload", "short", "long", "twice", "saturate", "idle_start", "worst_schedule"):
                     case = make_cases.Case(name, bins, 1)
                     make_cases.BUILDERS[name](case)
                     path = pathlib.Path(folder) / f"{name}_{bins}"
@@ -314,6 +314,26 @@ class Files(unittest.TestCase):
                     lines = (path / "results.mem").read_text().split("\n")[1:-1]
                     expected = vectorized_results(path, bins)
                     self.assertEqual([int(line, 16) for line in lines], expected, f"{name} at {bins} bins")
+
+
+class Schedules(unittest.TestCase):
+    def test_worst_schedule_legal(self):
+        for bins in range(24, 31):
+            case = make_cases.Case("worst_schedule", bins, 1)
+            make_cases.BUILDERS["worst_schedule"](case)
+            slots = []
+            for kind, address, data in case.setup:
+                if kind == make_cases.WRITE and SCHED <= address < SCHED + 32:
+                    slots.append([data >> (8 * lane) & 0x1F for lane in range(4) if data >> (8 * lane + 7) & 1])
+            named = [number for slot in slots for number in slot]
+            self.assertEqual(len(slots), 8, f"{bins} bins")
+            self.assertTrue(all(len(set(slot)) == len(slot) for slot in slots), f"{bins} bins")
+            self.assertEqual(set(named), set(range(bins)), f"{bins} bins")
+            self.assertGreater(len(named), bins, f"{bins} bins")
+            pairs = set(range((bins + 1) // 2))
+            self.assertEqual({number // 2 for slot in slots[:4] for number in slot}, pairs, f"{bins} bins")
+            self.assertEqual({number // 2 for slot in slots[4:] for number in slot}, pairs, f"{bins} bins")
+            self.assertEqual(slots[0][0], bins - 2 + bins % 2, f"{bins} bins")
 
 
 if __name__ == "__main__":

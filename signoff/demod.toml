@@ -5,6 +5,11 @@ include = "signoff/demod.limits.toml"
 patience = 3
 design = "design.json"
 
+# The worst legal schedule's run reports its vector time beside the workload's, and is held to the same rate.
+[[goal]]
+figure = "bench_max_vector_cycles"
+max = 144
+
 [files]
 synth = "build/flow/synth/demod.v"
 def = "build/flow/final/demod.def"

@@ -53,6 +53,10 @@ module demod_tb;
   localparam int READY_STALL  = 3;
 
   localparam int VECTOR_CYCLES = 144;
+  localparam int ANSWER_REGISTER = 4;         // clk edges from a request seen to its answer, engine clock stopped
+  localparam int ANSWER_MEMORY   = 8;
+  localparam int BEAT_CLOCK_EDGES = 3;        // engine clock edges after a beat that starts no frame
+  localparam int BASELINE_WAIT   = 16;        // clk cycles that a close holds the baseline memory
   localparam int REPORT_LIMIT  = 30;
   localparam real PCLK_PERIOD  = 20.833;
   localparam real PCLK_OFFSET  = 5.3;
@@ -156,6 +160,17 @@ module demod_tb;
   bit          background_error = 1'b0;
   logic [31:0] background_data = '0;
 
+  // TRANSFER TIMING
+  longint      clk_origin = -1;               // first rising clk edge, in ps
+  longint      clk_step = 0;
+  longint      pclk_origin = -1;
+  longint      pclk_step = 0;
+  longint      apb_start_ps = 0;              // first pclk edge at which the slave can start a transfer
+  longint      gate_last_ps = -1;             // last clk edge that known activity lets through the root gate
+  longint      apb_done_ps = 0;               // pclk edge at which the last transfer completed
+  int          timed_transfers = 0;
+  bit          engine_running = 1'b0;         // a frame holds the root gate open
+
   // CLOCKS
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -171,6 +186,54 @@ module demod_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // CLOCK EDGES
+  // Both clocks are strictly periodic, so every rising edge follows from the first two. Times are in ps.
+  // $realtime is copied before scaling, because the simulator drops its fraction inside an expression.
+  function automatic longint now_ps();
+    real at = $realtime;
+    return longint'(at * 1000.0);
+  endfunction
+
+  always @(posedge clk) begin
+    if (clk_origin < 0)
+      clk_origin = now_ps();
+    else if (clk_step == 0)
+      clk_step = now_ps() - clk_origin;
+  end
+
+  always @(posedge pclk) begin
+    if (pclk_origin < 0)
+      pclk_origin = now_ps();
+    else if (pclk_step == 0)
+      pclk_step = now_ps() - pclk_origin;
+  end
+
+  // The count-th rising edge after the given time. An edge at that very time does not count, as a flip-flop
+  // on it still takes the old value.
+  function automatic longint edge_after(input longint origin, input longint step, input longint at, input int count);
+    longint index = at < origin ? 0 : (at - origin) / step + 1;
+    return origin + (index + longint'(count) - 1) * step;
+  endfunction
+
+  function automatic longint clk_after(input longint at, input int count);
+    return edge_after(clk_origin, clk_step, at, count);
+  endfunction
+
+  function automatic longint pclk_after(input longint at, input int count);
+    return edge_after(pclk_origin, pclk_step, at, count);
+  endfunction
+
+  // Waits on edges rather than for a time, so that the caller never runs ahead of an edge at that time.
+  task automatic wait_clk_fall(input longint at);
+    while (now_ps() < at)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_pclk_fall(input longint at);
+    while (now_ps() < at)
+      @(negedge pclk);
+  endtask
 
   // DESIGN
   demod dut (
@@ -262,7 +325,11 @@ module demod_tb;
   endfunction
 
   task automatic load_case();
-    string folder = $sformatf("tests/cases/%s", case_name);
+    string folder = "tests/cases";
+
+    if ($value$plusargs("case_dir=%s", folder))
+      $display("cases from %s", folder);
+    folder = {folder, "/", case_name};
 
     for (int index = 0; index < 8; index++)
       counts[index] = '0;
@@ -354,6 +421,31 @@ module demod_tb;
     return int'((shadow_of(CONFIG) >> low) & ((32'd1 << width) - 1));
   endfunction
 
+  // TRANSFER MODEL
+  // The slave starts a transfer at the first pclk edge of its access phase, and the clk side sees the request
+  // at the second clk edge after that. The answer follows a fixed number of clk edges later, one fewer if the
+  // root gate is still open, and apb_pready is high from the third pclk edge after the answer. The clk side
+  // then drops its acknowledge three clk edges after apb_pready rises, and the slave can start the next
+  // transfer at the fourth pclk edge after that.
+  function automatic longint answer_edge(input longint start, input int edges);
+    longint seen = clk_after(start, 2);
+    if (engine_running || clk_after(seen, 1) <= gate_last_ps)
+      edges--;
+    return clk_after(seen, edges);
+  endfunction
+
+  function automatic longint completion_edge(input longint answer);
+    return pclk_after(answer, 4);
+  endfunction
+
+  function automatic void transfer_done(input longint done);
+    longint raised = done - pclk_step;
+    apb_done_ps  = done;
+    apb_start_ps = pclk_after(clk_after(raised, 3), 4);
+    if (clk_after(raised, 4) > gate_last_ps)
+      gate_last_ps = clk_after(raised, 4);
+  endfunction
+
   // APB MASTER
   // Called at a falling pclk edge. An abort ends the wait for apb_pready and leaves the bus to the caller.
   task automatic apb_phases(input bit write, input logic [12:0] address, input logic [31:0] data,
@@ -377,6 +469,7 @@ module demod_tb;
         completed = 1'b1;
         read_data = apb_prdata;
         error     = apb_pslverr;
+        transfer_done(now_ps());
       end
     end
 
@@ -418,6 +511,48 @@ module demod_tb;
     bit completed;
     @(negedge pclk);
     apb_phases(write, address, data, read_data, error, completed);
+  endtask
+
+  // Called at a falling pclk edge, while the slave holds no other transfer. The transfer must complete at
+  // the pclk edge that the model gives, or up to the given number of clk cycles of waiting later.
+  task automatic timed_transfer(input bit write, input logic [12:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output bit error, input int wait_limit = 0);
+    longint start = pclk_after(now_ps(), 2);
+    longint expected;
+    longint latest;
+    bit     completed;
+    int     edges = ANSWER_REGISTER;
+
+    if (address >= TONE || (address >= BASELINE && address < BASELINE + 1024))
+      edges = ANSWER_MEMORY;
+    if (start < apb_start_ps)
+      start = apb_start_ps;
+    expected = completion_edge(answer_edge(start, edges));
+    latest   = completion_edge(answer_edge(start, edges + wait_limit));
+    apb_phases(write, address, data, read_data, error, completed);
+    if (apb_done_ps < expected || apb_done_ps > latest)
+      fail($sformatf("%s %h completed at %0d ps, %0d pclk cycles after the specified edge",
+                     write ? string'("write to") : string'("read of"), address, apb_done_ps,
+                     (apb_done_ps - (apb_done_ps < expected ? expected : latest)) / pclk_step));
+    timed_transfers++;
+  endtask
+
+  task automatic timed_read(input logic [12:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    bit          error;
+    timed_transfer(1'b0, address, 32'h0, data, error);
+    if (error || data !== expected)
+      fail($sformatf("timed read of %h gave %h (pslverr %b), expected %h", address, data, error, expected));
+  endtask
+
+  task automatic timed_write(input logic [12:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit          error;
+    timed_transfer(1'b1, address, data, read_data, error);
+    if (error)
+      fail($sformatf("timed write %h to %h refused", data, address));
+    else
+      shadow_write(address, data);
   endtask
 
   task automatic write_register(input logic [12:0] address, input logic [31:0] data);
@@ -837,22 +972,127 @@ module demod_tb;
     return THRESH;
   endfunction
 
+  // RELEASE OF RST_N
+  // An access one pclk cycle before the first one that the clk side can take must be refused, and one in
+  // that cycle taken. rst_n rises at three phases of clk against pclk in turn, so that in one of them a
+  // release one clk cycle early would also move the first access.
+  task automatic check_clk_release();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [12:0] address;
+    bit          error;
+    bit          completed;
+    longint      rise;
+    longint      first;
+    longint      access;
+    longint      expected;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int early = 0; early < 2; early++) begin
+        address = THRESH + 13'(8 * phase + 4 * early);
+        value   = 32'h0005_0000 | 32'(address);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (10) @(negedge clk);
+        rise   = clk_after(pclk_after(now_ps(), 1), phase + 1) - clk_step / 2;
+        first  = pclk_after(clk_after(rise, 5), 3);
+        access = early == 1 ? first - pclk_step : first;
+        wait_clk_fall(rise);
+        rst_n = 1'b1;
+
+        wait_pclk_fall(access - pclk_step - pclk_step / 2);
+        apb_start_ps = access;
+        gate_last_ps = -1;
+        expected = early == 1 ? pclk_after(access, 1) : completion_edge(answer_edge(access, ANSWER_REGISTER));
+        apb_phases(1'b1, address, value, data, error, completed);
+        if (error != early[0])
+          fail($sformatf("access %0d pclk cycles after rst_n rose %s", (access - rise) / pclk_step,
+                         error ? string'("refused") : string'("taken")));
+        if (apb_done_ps != expected)
+          fail($sformatf("access after rst_n completed %0d pclk cycles after the specified edge",
+                         (apb_done_ps - expected) / pclk_step));
+        if (early == 1)
+          apb_start_ps = 0;
+        timed_read(address, early == 1 ? 32'hFFFF_FFFF : value);
+      end
+    end
+    shadow_reset_registers();
+  endtask
+
+  // RELEASE OF PRESETN
+  // An access phase that begins before the slave can start it waits, so accesses two cycles early, one
+  // cycle early and in time all start at the same pclk edge.
+  task automatic check_pclk_release();
+    logic [12:0] address;
+
+    for (int early = 2; early >= 0; early--) begin
+      address = THRESH + 13'(4 * early);
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (3) @(negedge pclk);
+      presetn = 1'b1;
+      apb_start_ps = pclk_after(now_ps(), 7);
+      gate_last_ps = -1;
+      wait_pclk_fall(apb_start_ps - (early + 1) * pclk_step - pclk_step / 2);
+      timed_write(address, 32'h0006_0000 | 32'(address));
+      timed_read(address, 32'h0006_0000 | 32'(address));
+      timed_write(address, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // A beat that starts no frame, taken at the given rising clk edge.
+  task automatic stray_beat(input longint at);
+    wait_clk_fall(at - clk_step / 2);
+    smp_valid = 1'b1;
+    smp_frame = 1'b0;
+    smp_data  = 40'h12_3456_789A;
+    @(negedge clk);
+    smp_valid = 1'b0;
+    smp_data  = '0;
+  endtask
+
   // RUNS
   task automatic run_case();
+    bit sustained = test_name inside {"workload", "worst_schedule"};
+    int vector_cycles;
+
     check_info();
     apply_setup(1'b0);
-    ready_mode = test_name == "workload" ? READY_ALWAYS : READY_GENTLE;
+    ready_mode = sustained ? READY_ALWAYS : READY_GENTLE;
     start_samples();
     wait_case_end();
     apply_final();
     check_case_end();
-    if (test_name == "workload")
-      $display("FIGURE vector_cycles %0d", (worst_latency + 31) / 32);
+    if (sustained) begin
+      vector_cycles = int'((worst_latency + 31) / 32);
+      $display("FIGURE vector_cycles %0d", vector_cycles);
+      if (vector_cycles > VECTOR_CYCLES)
+        fail($sformatf("%0d cycles a vector, the limit is %0d", vector_cycles, VECTOR_CYCLES));
+    end
   endtask
 
   task automatic run_idle_start();
+    longint start;
+    longint beat;
+
     check_info();
     apply_setup(1'b0);
+
+    // ENGINE CLOCK AFTER A BEAT
+    // A table read whose request the clk side sees two edges after a stray beat finds the root gate still
+    // open and is answered one edge earlier. Three edges after the beat, it finds the gate closed.
+    for (int distance = 2; distance <= 3; distance++) begin
+      repeat (8) @(negedge pclk);
+      start = pclk_after(now_ps(), 2);
+      if (start < apb_start_ps)
+        start = apb_start_ps;
+      beat = clk_after(start, 2) - distance * clk_step;
+      gate_last_ps = beat + BEAT_CLOCK_EDGES * clk_step;
+      fork
+        stray_beat(beat);
+      join_none
+      timed_read(TONE + 13'(1024 + 4 * (100 + distance)), shadow_of(TONE + 13'(1024 + 4 * (100 + distance))));
+    end
 
     // READ BACK FROM IDLE
     check_tables(1);
@@ -863,6 +1103,12 @@ module demod_tb;
     wait_case_end();
     apply_final();
     check_case_end();
+
+    // ENGINE CLOCK STOPPED AFTER THE FRAME
+    repeat (8) @(negedge pclk);
+    for (int lane = 0; lane < 4; lane++)
+      timed_read(TONE + 13'(1024 * lane + 4 * (200 + lane)), shadow_of(TONE + 13'(1024 * lane + 4 * (200 + lane))));
+    timed_read(FRAMES, 32'h1);
   endtask
 
   task automatic run_overflow();
@@ -937,6 +1183,7 @@ module demod_tb;
     bit          error;
     bit          completed;
 
+    check_clk_release();
     check_info();
     apply_setup(1'b0);
     ready_mode = READY_GENTLE;
@@ -1004,6 +1251,7 @@ module demod_tb;
     bit          completed;
     int          pulses;
 
+    check_pclk_release();
     check_info();
     apply_setup(1'b0);
     ready_mode = READY_GENTLE;
@@ -1061,6 +1309,7 @@ module demod_tb;
     logic [31:0] saved;
     logic [12:0] tone_word;
     logic [12:0] baseline_word;
+    bit          error;
 
     check_reset_values();
     apply_setup(1'b0);
@@ -1119,6 +1368,27 @@ module demod_tb;
       write_register(THRESH + 13'(4 * tone), 32'hFFFF_FFFF);
     check_shadow_registers();
 
+    // TRANSFER TIMING IN IDLE
+    // Each transfer starts as soon as the slave can take it, and each round ends with a gap of up to three
+    // cycles.
+    repeat (8) @(negedge pclk);
+    for (int round = 0; round < 4; round++) begin
+      timed_read(CTRL, shadow_of(CTRL));
+      timed_read(INFO, 32'(bin_count));
+      timed_write(THRESH + 13'(4 * round), 32'h0BAD_0000 | 32'(round));
+      timed_read(THRESH + 13'(4 * round), 32'h0BAD_0000 | 32'(round));
+      timed_write(THRESH + 13'(4 * round), 32'hFFFF_FFFF);
+      tone_word = TONE + 13'(1024 * round + 4 * (40 + round));
+      timed_read(tone_word, shadow_of(tone_word));
+      timed_write(tone_word, shadow_of(tone_word));
+      baseline_word = BASELINE + 13'(4 * (60 + round));
+      timed_read(baseline_word, shadow_of(baseline_word));
+      timed_transfer(1'b1, 13'h020, 32'h0, saved, error);
+      if (!error)
+        fail("write to 020 accepted, it must be refused");
+      repeat (round) @(negedge pclk);
+    end
+
     // REFUSED DURING A FRAME
     ready_mode         = READY_GENTLE;
     inject_strobe_beat = 14;
@@ -1163,6 +1433,18 @@ module demod_tb;
     write_register(DROPS, 32'hFFFF_FFFF);
     check_register(DROPS, 32'h0);
     write_register(CTRL, 32'h1);
+
+    // BASELINE READS DURING CLOSES
+    // Back to back until three windows have closed. Each may wait while a close reads the baselines.
+    engine_running = 1'b1;
+    while (expected_window < 3) begin
+      baseline_word = BASELINE + 13'(4 * ((37 * timed_transfers) % 256));
+      timed_transfer(1'b0, baseline_word, 32'h0, saved, error, BASELINE_WAIT);
+      if (error || saved !== shadow_of(baseline_word))
+        fail($sformatf("read of %h during a frame gave %h (pslverr %b), expected %h", baseline_word, saved,
+                       error, shadow_of(baseline_word)));
+    end
+    engine_running = 1'b0;
 
     wait_case_end();
     apply_final();
@@ -1281,7 +1563,7 @@ module demod_tb;
         run_apb_rules();
       else if (test_name == "hop_edge")
         run_hop_edge();
-      else if (test_name inside {"workload", "short", "long", "saturate", "hop", "twice"})
+      else if (test_name inside {"workload", "long", "saturate", "hop", "twice", "worst_schedule"})
         run_case();
       else
         fail($sformatf("unknown test %s", test_name));
