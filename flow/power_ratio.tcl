@@ -42,6 +42,10 @@ foreach activity {idle full} {
         if {[regexp {^(Total|Macro|Clock)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group total]} {
             set power($activity,$group) [expr {$total * 1e3}]
         }
+        if {[regexp {^(Clock|Sequential|Combinational|Macro|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line \
+                -> group internal switching leakage total]} {
+            set parts($activity,$group) [list $internal $switching $leakage $total]
+        }
     }
     close $file
     set cells_mw($activity) [expr {$power($activity,Total) - $power($activity,Macro)}]
@@ -51,6 +55,32 @@ foreach activity {idle full} {
     puts $report [format "macro_%s_mw %.4f" $activity $power($activity,Macro)]
     puts $report [format "annotated_%s_pct %.2f (%d of %d pins)" $activity $annotated_pct($activity) \
         $annotated [expr {$annotated + $unannotated}]]
+
+    # SPLIT
+    # Each group is taken without its leakage, which is given once for all groups. The parts must add up to
+    # the report's total, so that a group left out of the report or a misread line stops the check.
+    foreach group {Clock Sequential Combinational Macro Total} {
+        if {![info exists parts($activity,$group)]} {
+            error "the $activity power report has no $group line"
+        }
+    }
+    set leakage_mw 0.0
+    set sum_mw 0.0
+    foreach group {Clock Sequential Combinational Macro} {
+        lassign $parts($activity,$group) internal switching leakage
+        set dynamic_mw($group) [expr {($internal + $switching) * 1e3}]
+        set leakage_mw [expr {$leakage_mw + $leakage * 1e3}]
+        set sum_mw [expr {$sum_mw + $dynamic_mw($group)}]
+    }
+    set sum_mw [expr {$sum_mw + $leakage_mw}]
+    set total_mw [expr {[lindex $parts($activity,Total) 3] * 1e3}]
+    if {abs($sum_mw - $total_mw) > 0.001 * $total_mw + 1e-4} {
+        error [format "the %s power parts add up to %.4f mW, the report's total is %.4f mW" $activity $sum_mw \
+            $total_mw]
+    }
+    puts $report [format "split_%s_mw clock_tree %.4f registers %.4f logic %.4f sram %.4f leakage %.4f total %.4f" \
+        $activity $dynamic_mw(Clock) $dynamic_mw(Sequential) $dynamic_mw(Combinational) $dynamic_mw(Macro) \
+        $leakage_mw $total_mw]
 }
 
 # RATIO
