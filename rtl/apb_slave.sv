@@ -2,6 +2,7 @@
 module apb_slave (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        test_mode,
 
   // APB
   input  logic        apb_psel,
@@ -100,12 +101,21 @@ module apb_slave (
   end
 
   // HELD REQUEST
-  always_ff @(posedge pclk or negedge presetn) begin
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk     (pclk),
+    .en      (start),
+    .test_en (test_mode),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge presetn) begin
     if (!presetn) begin
       req_write <= 1'b0;
       req_addr  <= '0;
       req_wdata <= '0;
-    end else if (start) begin
+    end else begin
       req_write <= apb_pwrite;
       req_addr  <= apb_paddr;
       req_wdata <= apb_pwdata;

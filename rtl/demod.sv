@@ -126,6 +126,7 @@ module demod #(
   apb_slave u_apb_slave (
     .pclk           (pclk),
     .presetn        (presetn_sync),
+    .test_mode      (scan_mode),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
