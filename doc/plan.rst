@@ -298,7 +298,7 @@ floorplan check holds the die and core to the fixed sizes, the aspect ratio and
 the pin sides, reports the utilization beside the 48% start, and fails when it
 rises above the start by more than 2 points, since the cells would then no
 longer fit the planned density. With the group clock gates the placed
-utilization is 46.4% (run record 12).
+utilization is 45.9% (run record 13).
 
 .. list-table::
    :header-rows: 1

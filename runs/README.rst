@@ -134,3 +134,30 @@ clocks before the tree).
      -
      -
      - 878,772
+   * - 12_closure, first sign-off of the new RTL
+     - 834004c
+     - sign-off, stopped after the slack check
+     - -0.039
+     - -0.039
+     -
+     -
+     -
+     -
+   * - 12_closure, routed repair and reset placement
+     - 97f0363
+     - sign-off, timing checks
+     - +0.312
+     - 0
+     - +0.084
+     -
+     -
+     -
+   * - 13_release
+     - 54e10c8
+     - make signoff, clean checkout, release bars
+     - +0.281
+     - 0
+     - +0.076
+     -
+     - 0
+     - 949,084
