@@ -16,6 +16,15 @@ floorplan check now holds the die and core to the fixed outline and fails only
 when utilization rises above the 48% start by more than 2 points. The clock
 report counts the registers behind a group gate. The row was removed.
 
+The gating checks were read at the slow and fast corners of the release run.
+The worst setup path of the whole block ends at a group gate's enable
+(``u_lane0.acc_select[19]`` to ``u_acc_regfile.g_bin[19].u_bin_gate``, +0.281
+ns at the slow corner). The root gate's enable, which loses the tree's
+insertion delay from its cycle, has +4.20 ns of setup slack at the slow corner
+and +0.83 ns of hold slack at the fast one (OpenSTA on the release netlist with
+the sign-off's parasitics and the functional constraints, one corner a
+session).
+
 Swap order
 ----------
 
