@@ -16,7 +16,7 @@ foreach {name master path place orientation} $macro_plan {
 
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew
+    -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # leaf nets of the tree below a net, with their load counts and driver places
 proc tree_leaves {net} {
@@ -64,6 +64,56 @@ foreach {pin net} $sram_clocks {
     puts [format "%-40s on %-24s %7.1f um from its driver" [[$pin getInst] getName] [[lindex $best 0] getName] \
         [microns [lindex $best 1]]]
 }
+
+# IDLE CLOCK TREES
+# The free-running part of clk and the pclk tree toggle in idle. The tree builder pads the free-running loads
+# up to the gated registers' latency with large buffers behind small ones, and gives pclk's few registers
+# large buffers too. Both trees are rebuilt from the smallest buffers on their own wires: a buffer that drives
+# one buffer becomes the weakest, one that drives registers the next size up. The free-running loads then come
+# some 0.3 ns before the gated registers, which hold repair below pays for on the few paths between them.
+proc idle_tree_buffers {net through_gates} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master in $::clock_buffers} {
+                lappend found $inst
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {$through_gates && [string match *gcp* $master]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set db [ord::get_db]
+# pclk's gated registers are resized with the rest, so that its tree stays balanced.
+foreach {port through_gates} {clk 0 pclk 1} {
+    set resized 0
+    foreach inst [idle_tree_buffers [[$block findBTerm $port] getNet] $through_gates] {
+        set loads 0
+        set buffer_loads 0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            incr loads
+            if {[[[$iterm getInst] getMaster] getName] in $clock_buffers} {
+                incr buffer_loads
+            }
+        }
+        set master [expr {$loads == 1 && $buffer_loads == 1 ? $idle_chain_buffer : $idle_leaf_buffer}]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$db findMaster $master]
+            incr resized
+        }
+    }
+    puts "$port: $resized buffers of the idle tree resized"
+}
+detailed_placement
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again on the tree.

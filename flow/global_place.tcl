@@ -67,6 +67,64 @@ foreach cell [concat [get_cells u_rst_sync_clk.meta*] [get_cells u_rst_sync_clk.
     set reset_x [expr {$reset_x + [[$inst getMaster] getWidth] + 2 * $site_width}]
 }
 
+# FREE-RUNNING CLK LOADS
+# In idle the root gate is closed and only the loads of clk itself toggle. They are placed in the row above
+# the root gate, so that the clock wire that runs in idle stays short. The sample pins' registers are far
+# from their pins then, which their input budget allows.
+set free_row ""
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == [[$gate_row getBBox] yMax] && [[$row getBBox] xMin] <= $pin_x &&
+        [[$row getBBox] xMax] >= $pin_x} {
+        set free_row $row
+    }
+}
+set free_cells {}
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+    set inst [db_inst [$pin instance]]
+    if {[$inst getName] ne [$root_gate getName] && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend free_cells $inst
+    }
+}
+set free_width 0
+foreach inst $free_cells {
+    set free_width [expr {$free_width + [[$inst getMaster] getWidth] + 2 * $site_width}]
+}
+set free_x [expr {$gate_x - $free_width / 2 / $site_width * $site_width}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $free_cells] {
+    place_inst -name [$inst getName] -location [list [microns $free_x] [microns [[$free_row getBBox] yMin]]] \
+        -orientation [$free_row getOrient] -status FIRM
+    puts [format "%s at %.2f %.2f um" [$inst getName] [microns $free_x] [microns [[$free_row getBBox] yMin]]]
+    set free_x [expr {$free_x + [[$inst getMaster] getWidth] + 2 * $site_width}]
+}
+
+# PCLK REGION
+# The APB side runs on pclk, which stays live in idle. Its registers and clock gate are kept in a region
+# beside the APB pins, above the baseline SRAM, so that the pclk tree is short.
+set pclk_pin [lindex [[$block findBTerm pclk] getBPins] 0]
+set pclk_y [expr {([[$pclk_pin getBBox] yMin] + [[$pclk_pin getBBox] yMax]) / 2}]
+set pclk_members {}
+foreach pin [get_pins -of_objects [get_nets pclk] -filter "direction == input"] {
+    lappend pclk_members [db_inst [$pin instance]]
+}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_apb_slave.u_request_gate.u_cell/GCLK]] \
+        -filter "direction == input"] {
+    lappend pclk_members [db_inst [$pin instance]]
+}
+set baseline_top [expr {[[[find_macro BL] getBBox] yMax] + [dbu $macro_halo]}]
+set x0 [$core xMin]
+set x1 [expr {$x0 + [dbu $pclk_region_width]}]
+set y0 [expr {max($baseline_top, $pclk_y - [dbu $pclk_region_height] / 2)}]
+set y1 [expr {$y0 + [dbu $pclk_region_height]}]
+set region [odb::dbRegion_create $block pclk]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x0 $y0 $x1 $y1
+set group [odb::dbGroup_create $region pclk]
+foreach inst [lsort -unique $pclk_members] {
+    $group addInst $inst
+}
+puts [format "pclk: %d cells in %.0f x %.0f um at %.0f %.0f um" [llength [lsort -unique $pclk_members]] \
+    $pclk_region_width $pclk_region_height [microns $x0] [microns $y0]]
+
 # LANE REGIONS
 # Each lane's table address, capture and multiply stages stay under its own tone table. Only the transport
 # registers (acc_*) and their clock gate are left free, so that the distance to the register file lies in a
@@ -110,6 +168,7 @@ foreach {lane table} {0 TT0 1 TT1 2 TT2 3 TT3} {
         $table [microns [expr {$x1 - $x0}]] $lane_depth]
 }
 
+set_opt_config -area_per_power 1
 global_placement -timing_driven -density $place_density
 
 # CHECKS

@@ -67,10 +67,15 @@ set place_density 0.60
 set signal_layers Metal1-Metal5
 set lane_depth 170.0                    ;# um of rows under each tone table for its lane's E2 to E4 stages
 set root_gate_rise 2                    ;# rows from the banks' halo up to the root gate
+set pclk_region_width 200.0             ;# um, pclk registers beside the APB pins
+set pclk_region_height 200.0
 set setup_margin 0.3                    ;# ns kept by setup repair at placement, lost again at global route
 
 # CLOCK TREE
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_max_slew 0.15                 ;# ns at register pins, slow corner
+set idle_chain_buffer sg13g2_buf_1      ;# free-running clk and pclk trees
+set idle_leaf_buffer sg13g2_buf_2
 set clock_cluster_size 8                ;# the kit's fanout limit, clock nets included
 set clock_cluster_diameter 60.0         ;# um
 set clock_max_skew 0.15                 ;# ns, within the port registers' share of the period
