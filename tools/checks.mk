@@ -11,7 +11,7 @@ CELL_LIB_TYPICAL := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C
 SRAM_MODELS := $(addprefix $(KIT_VIEWS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-.PHONY: netlist scan-sim four-state power-ratio
+.PHONY: netlist scan-sim four-state power-ratio power-split
 
 check_logged = $(1) > $(CHECKS)/$(2).log 2>&1 || (tail -25 $(CHECKS)/$(2).log; false)
 
@@ -94,6 +94,14 @@ $(CHECKS)/activity_%.saif: $(CHECKS)/power/power_tb $(POWER_CASE)/setup.mem $(PO
 	tclsh tests/power/saif_window.tcl $(CHECKS)/activity_$*_raw.saif $@ \
 		$$(sed -n 's/^window \([0-9.]*\) ns.*/\1/p' $(CHECKS)/activity_$*.log)
 	rm $(CHECKS)/activity_$*_raw.saif
+
+# The same power by instance, split by part of the clock tree, by clock group and by unit.
+power-split: $(CHECKS)/activity_idle.saif $(CHECKS)/activity_full.saif flow/power_split.tcl flow/power_split.py
+	$(call check_logged,POWER_SPLIT_DIR=$(CHECKS)/power_split POWER_IDLE_SAIF=$(CHECKS)/activity_idle.saif \
+		POWER_FULL_SAIF=$(CHECKS)/activity_full.saif $(call check_layout,flow/power_split.tcl),power_split)
+	python3 flow/power_split.py $(CHECKS)/power_split $(CHECKS)/activity_idle.saif $(CHECKS)/activity_full.saif \
+		> $(CHECKS)/power_split.txt
+	@cat $(CHECKS)/power_split.txt
 
 power-ratio: $(CHECKS)/activity_idle.saif $(CHECKS)/activity_full.saif flow/power_ratio.tcl
 	$(call check_logged,POWER_IDLE_SAIF=$(CHECKS)/activity_idle.saif POWER_FULL_SAIF=$(CHECKS)/activity_full.saif \
