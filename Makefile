@@ -11,7 +11,7 @@ SUMS := $(BUILD)/sums
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 FINAL := $(BUILD)/final
-COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
+COMMON := flow/common.tcl flow/settings.tcl tools/layout.tcl $(FUNC_SDC)
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c

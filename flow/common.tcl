@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. tools layout.tcl]
 set_thread_count $thread_count
 
 # STAGE FILES

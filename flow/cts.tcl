@@ -16,7 +16,7 @@ foreach {name master path place orientation} $macro_plan {
 
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew -max_slew $clock_max_slew
+    -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 
 # leaf nets of the tree below a net, with their load counts and driver places
 proc tree_leaves {net} {

@@ -168,7 +168,8 @@ foreach {lane table} {0 TT0 1 TT1 2 TT2 3 TT3} {
         $table [microns [expr {$x1 - $x0}]] $lane_depth]
 }
 
-set_opt_config -area_per_power 1
+# Registers are placed in lines by clock, so that each gated net spans less of the core.
+eval $placement_settings
 global_placement -timing_driven -density $place_density
 
 # CHECKS
