@@ -92,6 +92,13 @@ if {[info exists ::env(IDLE_POWER_LIMIT)]} {
 set ratio [expr {$cells_mw(idle) / $cells_mw(full)}]
 puts $report [format "power_ratio %.4f (limit %.4f)" $ratio $idle_limit]
 
+# TARGETS
+# Standard-cell power of release 1.1, in mW
+set idle_target 0.30
+set full_target 25.0
+puts $report [format "power_idle_target %.4f mW (at most %.2f)" $cells_mw(idle) $idle_target]
+puts $report [format "power_full_target %.4f mW (at most %.2f)" $cells_mw(full) $full_target]
+
 # An activity file that misses more than 5% of the pins leaves the figures incomplete.
 set verdict pass
 foreach activity {idle full} {
@@ -100,7 +107,7 @@ foreach activity {idle full} {
         set verdict fail
     }
 }
-if {$ratio > $idle_limit} {
+if {$ratio > $idle_limit || $cells_mw(idle) > $idle_target || $cells_mw(full) > $full_target} {
     set verdict fail
 }
 puts $report "power ratio $verdict"

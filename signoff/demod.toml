@@ -10,6 +10,11 @@ design = "design.json"
 figure = "bench_max_vector_cycles"
 max = 144
 
+# Release 1.1 recovers power: the workload's power may not rise above release 1.0's.
+[[goal]]
+figure = "power_mw"
+max = 18.889
+
 [files]
 synth = "build/flow/synth/demod.v"
 def = "build/flow/final/demod.def"
