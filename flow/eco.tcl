@@ -40,9 +40,10 @@ report_worst_slack -max > $eco_report
 report_worst_slack -min >> $eco_report
 
 # REPAIR
-# The hold margin is what the sign-off's fast corner needed above the flow's reading.
+# The sign-off reads hold at the fast corner a few picoseconds above this repair. Its margin keeps the SRAM
+# inputs, the block's nearest hold paths, at release 1.0's 0.076 ns or more.
 set eco_setup_margin 0.05
-set eco_hold_margin 0.03
+set eco_hold_margin 0.1
 set block [ord::get_db_block]
 remove_fillers
 set masters [dict create]
