@@ -53,20 +53,34 @@ module hop_monitor #(
   logic [16:0] absolute_i;
   logic [16:0] absolute_q;
   logic        closed_absolute;
+  logic        absolute_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       absolute_valid  <= 1'b0;
-      absolute_slot   <= '0;
-      absolute_i      <= '0;
-      absolute_q      <= '0;
       closed_absolute <= 1'b0;
     end else begin
       absolute_valid  <= res_valid && counted;
-      absolute_slot   <= slot;
-      absolute_i      <= res_i[15] ? 17'd0 - {res_i[15], res_i} : {1'b0, res_i};
-      absolute_q      <= res_q[15] ? 17'd0 - {res_q[15], res_q} : {1'b0, res_q};
       closed_absolute <= frame_closed;
+    end
+  end
+
+  clock_gate u_absolute_gate (
+    .clk     (clk),
+    .en      (res_valid),
+    .test_en (test_mode),
+    .gclk    (absolute_clk)
+  );
+
+  always_ff @(posedge absolute_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absolute_slot <= '0;
+      absolute_i    <= '0;
+      absolute_q    <= '0;
+    end else begin
+      absolute_slot <= slot;
+      absolute_i    <= res_i[15] ? 17'd0 - {res_i[15], res_i} : {1'b0, res_i};
+      absolute_q    <= res_q[15] ? 17'd0 - {res_q[15], res_q} : {1'b0, res_q};
     end
   end
 
@@ -77,6 +91,7 @@ module hop_monitor #(
   logic        closed_magnitude;
   logic [16:0] larger;
   logic [16:0] smaller;
+  logic        magnitude_clk;
 
   assign larger  = absolute_i > absolute_q ? absolute_i : absolute_q;
   assign smaller = absolute_i > absolute_q ? absolute_q : absolute_i;
@@ -84,14 +99,27 @@ module hop_monitor #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_valid  <= 1'b0;
-      magnitude_slot   <= '0;
-      magnitude        <= '0;
       closed_magnitude <= 1'b0;
     end else begin
       magnitude_valid  <= absolute_valid;
-      magnitude_slot   <= absolute_slot;
-      magnitude        <= larger + {1'b0, smaller[16:1]};
       closed_magnitude <= closed_absolute;
+    end
+  end
+
+  clock_gate u_magnitude_gate (
+    .clk     (clk),
+    .en      (absolute_valid),
+    .test_en (test_mode),
+    .gclk    (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_slot <= '0;
+      magnitude      <= '0;
+    end else begin
+      magnitude_slot <= absolute_slot;
+      magnitude      <= larger + {1'b0, smaller[16:1]};
     end
   end
 
@@ -142,8 +170,16 @@ module hop_monitor #(
   // Both counts wrap. At most a few frames are in flight, so a 4-bit difference orders them.
   logic [3:0] started;                    // frame_start pulses
   logic [3:0] stepped;                    // hop steps ended, the frame now stepped
+  logic       frame_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .en      (frame_start || finish),
+    .test_en (test_mode),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= '0;
       stepped <= '0;
@@ -170,8 +206,16 @@ module hop_monitor #(
   logic [3:0][3:0]      delayed_tone;
   logic [3:0][3:0]      delayed_listen;
   logic [3:0][SUMS-1:0] named;            // bins of each stage
+  logic                 delay_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_delay_gate (
+    .clk     (clk),
+    .en      (exchange || busy),
+    .test_en (test_mode),
+    .gclk    (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       delayed_valid  <= '0;
       delayed_tone   <= '0;
@@ -206,6 +250,7 @@ module hop_monitor #(
   logic [SUMS-1:0][3:0] distance;         // active_from minus the stepped frame
   logic [SUMS-1:0]      not_before;       // active from the stepped frame or later
   logic [SUMS-1:0]      after;            // active from a frame after the stepped one
+  logic                 exchange_clk;
 
   always_comb begin
     for (int index = 0; index < SUMS; index++) begin
@@ -219,7 +264,14 @@ module hop_monitor #(
   // once.
   assign claimed = waiting | named[0] | named[1] | named[2] | named[3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_exchange_gate (
+    .clk     (clk),
+    .en      (frame_start || finish || delayed_valid[3]),
+    .test_en (test_mode),
+    .gclk    (exchange_clk)
+  );
+
+  always_ff @(posedge exchange_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= '0;
       changed <= '0;
@@ -264,9 +316,12 @@ module hop_monitor #(
   end
 
   // ELIGIBLE LISTEN BINS
+  // These and the tree below load only outside IDLE. Each decision reads what was loaded in the three
+  // cycles before it, all within the step, so a value held from an earlier step never reaches it.
   logic [LISTEN-1:0] eligible;
+  logic              step_clk;            // open outside IDLE
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       eligible <= '0;
     end else begin
@@ -328,7 +383,7 @@ module hop_monitor #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       quarter_key   <= '1;
       quarter_index <= '0;
@@ -370,14 +425,18 @@ module hop_monitor #(
   assign exchange = decide && tone_tested && best_valid;
   assign finish   = state == FINISH;
 
+  clock_gate u_step_gate (
+    .clk     (clk),
+    .en      (state != IDLE),
+    .test_en (test_mode),
+    .gclk    (step_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      tone  <= '0;
-      phase <= '0;
     end else begin
       case (state)
-        // tone and phase wrap to 0 at the end of every step
         IDLE: begin
           if (closed_magnitude) begin
             state <= RUN;
@@ -385,12 +444,8 @@ module hop_monitor #(
         end
 
         RUN: begin
-          phase <= phase + 2'd1;
-          if (decide) begin
-            tone <= tone + 4'd1;
-            if (tone == 4'd15) begin
-              state <= FINISH;
-            end
+          if (decide && tone == 4'd15) begin
+            state <= FINISH;
           end
         end
 
@@ -398,6 +453,19 @@ module hop_monitor #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // tone and phase wrap to 0 at the end of every step
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone  <= '0;
+      phase <= '0;
+    end else if (state == RUN) begin
+      phase <= phase + 2'd1;
+      if (decide) begin
+        tone <= tone + 4'd1;
+      end
     end
   end
 
@@ -425,7 +493,7 @@ module hop_monitor #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_tested <= 1'b0;
     end else if (state == RUN && phase == 2'd1) begin
@@ -445,21 +513,28 @@ module hop_monitor #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Outside the step all of these are zero and would load zero again.
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_valid  <= 1'b0;
       hop_tone   <= '0;
       hop_freq   <= '0;
       ev_stale   <= '0;
       ev_blocked <= '0;
-      hop_done   <= 1'b0;
     end else begin
       hop_valid  <= exchange;
       hop_tone   <= exchange ? tone : 4'd0;
       hop_freq   <= exchange ? listen_frequency : 10'd0;
       ev_stale   <= exchange ? (16'd1 << tone) : 16'd0;
       ev_blocked <= (decide && tone_tested && !best_valid) ? (16'd1 << tone) : 16'd0;
-      hop_done   <= finish;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_done <= 1'b0;
+    end else begin
+      hop_done <= finish;
     end
   end
 
