@@ -201,24 +201,53 @@ module tone_lane #(
   logic signed [9:0] capture_sample;
   logic [1:0]        capture_quadrant;
   logic [31:0]       captured;
+  logic              access_clk;
+  logic              capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      access_valid <= address_valid;
+      capture_valid <= access_valid;
+    end
+  end
+
+  clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (address_valid),
+    .test_en (test_mode),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
       access_bin <= '0;
       access_sample <= '0;
       access_quadrant <= '0;
-      capture_valid <= 1'b0;
+    end else begin
+      access_bin <= address_bin;
+      access_sample <= address_sample;
+      access_quadrant <= address_quadrant;
+    end
+  end
+
+  // The table's read data is taken for a product or for a register read, and nothing else reads it.
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (access_valid || mem_reading),
+    .test_en (test_mode),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       capture_bin <= '0;
       capture_sample <= '0;
       capture_quadrant <= '0;
       captured <= '0;
     end else begin
-      access_valid <= address_valid;
-      access_bin <= address_bin;
-      access_sample <= address_sample;
-      access_quadrant <= address_quadrant;
-      capture_valid <= access_valid;
       capture_bin <= access_bin;
       capture_sample <= access_sample;
       capture_quadrant <= access_quadrant;
@@ -295,6 +324,7 @@ module tone_lane #(
   // The bin travels decoded, so that the register file's read and write selects start from flip-flops on
   // the accumulate path.
   logic [BINS-1:0] product_select;
+  logic            select_clk;
   logic            acc_clk;
 
   always_comb begin
@@ -303,7 +333,15 @@ module tone_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The select must return to zero after each product, so its gate stays open for one more cycle.
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .en      (product_valid || acc_select != '0),
+    .test_en (test_mode),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_select <= '0;
     end else begin
