@@ -142,7 +142,27 @@ module bank_ctrl (
   );
 
   // READ CAPTURE
+  // The fill and the window close take the read data only three cycles after their read, so the capture
+  // loads only in the cycle that a read's data is on the macro pins.
+  logic read_done;                              // both banks read at the last edge
+  logic read_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= even_en && !even_we;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_done),
+    .test_en (test_mode),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_even <= '0;
       read_odd <= '0;
