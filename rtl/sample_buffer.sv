@@ -83,6 +83,7 @@ module sample_buffer (
   logic [39:0] captured;
   logic        ram_addr_clk;
   logic        ram_wdata_clk;
+  logic        capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,25 +137,41 @@ module sample_buffer (
     .rdata     (ram_rdata)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      captured <= '0;
-    end else begin
-      captured <= ram_rdata[39:0];
-    end
-  end
-
   // READ TRACKING
   logic [2:0]      read_valid;
   logic [2:0][1:0] read_select;                 // receiver within the beat
+  logic            read_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_go || read_valid != '0),
+    .test_en (test_mode),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= '0;
       read_select <= '0;
     end else begin
       read_valid <= {read_valid[1:0], read_go};
       read_select <= {read_select[1:0], fetch_receiver[1:0]};
+    end
+  end
+
+  // Only the queue reads the captured word, in the cycle after a read's data reaches the pins.
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (read_valid[1]),
+    .test_en (test_mode),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= '0;
+    end else begin
+      captured <= ram_rdata[39:0];
     end
   end
 
@@ -189,15 +206,19 @@ module sample_buffer (
     assign queue[index] = value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
+    end else if (read_valid[2]) begin
+      write_pointer <= write_pointer + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (read_valid[2]) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
       if (sample_pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
