@@ -104,6 +104,7 @@ module engine_ctrl #(
   logic       pop;
   block_t     take_block;
   logic       active_clk;
+  logic       queue_clk;
 
   assign incoming.half = block_half;
   assign incoming.index = block_index;
@@ -150,9 +151,17 @@ module engine_ctrl #(
     end
   end
 
+  // The queue changes only with a new block or while it holds one.
+  clock_gate u_queue_gate (
+    .clk     (clk),
+    .en      (block_ready || waiting_count != '0),
+    .test_en (test_mode),
+    .gclk    (queue_clk)
+  );
+
   // A third waiting block only comes with a sample overrun, whose results are undefined. It is dropped,
   // but its window and frame ends are kept so that the frame still closes and ends.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_first <= '0;
       waiting_second <= '0;
@@ -395,8 +404,17 @@ module engine_ctrl #(
   logic [5:0]      mark_valid;
   logic [5:0][2:0] mark_slot;
   logic [3:0]      done_count;                  // slots of the last vector accumulated
+  logic            mark_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Marks start only in a last vector, and the line empties by itself.
+  clock_gate u_mark_gate (
+    .clk     (clk),
+    .en      (vector_last || mark_valid != '0),
+    .test_en (test_mode),
+    .gclk    (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_valid <= '0;
       mark_slot <= '0;
@@ -471,8 +489,16 @@ module engine_ctrl #(
   assign swap_end = swap_go && swap_count == 4'(PAIRS - 1);
 
   logic swap_clk;
+  logic done_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_done_gate (
+    .clk     (clk),
+    .en      (swap_armed || mark_valid[5]),
+    .test_en (test_mode),
+    .gclk    (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_count <= '0;
     end else if (swap_end) begin
@@ -614,16 +640,10 @@ module engine_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_pending <= 1'b0;
-      close_gap <= 1'b0;
-      close_stage <= '0;
-    end else begin
-      if (swap_end && swap_close) begin
-        close_pending <= 1'b1;
-      end else if (close_read_last) begin
-        close_pending <= 1'b0;
-      end
-      close_gap <= close_read;
-      close_stage <= {close_stage[1:0], close_read};
+    end else if (swap_end && swap_close) begin
+      close_pending <= 1'b1;
+    end else if (close_read_last) begin
+      close_pending <= 1'b0;
     end
   end
 
@@ -657,8 +677,12 @@ module engine_ctrl #(
 
   always_ff @(posedge close_stage_clk or negedge rst_n) begin
     if (!rst_n) begin
+      close_gap <= 1'b0;
+      close_stage <= '0;
       close_stage_pair <= '0;
     end else begin
+      close_gap <= close_read;
+      close_stage <= {close_stage[1:0], close_read};
       close_stage_pair <= {close_stage_pair[1:0], close_read_pair};
     end
   end
@@ -676,8 +700,16 @@ module engine_ctrl #(
   logic [2:0]      filling_valid;
   logic [2:0][3:0] filling_pair;
   logic            zero_fill;
+  logic            filling_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_filling_gate (
+    .clk     (clk),
+    .en      (fill_read || filling_valid != '0),
+    .test_en (test_mode),
+    .gclk    (filling_clk)
+  );
+
+  always_ff @(posedge filling_clk or negedge rst_n) begin
     if (!rst_n) begin
       filling_valid <= '0;
       filling_pair <= '0;
