@@ -144,6 +144,7 @@ module window_close #(
   logic [31:0] baseline;
   logic        baseline_addr_clk;
   logic        baseline_wdata_clk;
+  logic        baseline_clk;
 
   assign baseline_use = (close_valid && close_pair < 4'd8) || (!close_valid && held_valid && held_pair < 4'd8);
   assign baseline_use_addr = close_valid ? {close_receiver, close_pair[2:0], 1'b0} : {held_receiver, held_pair[2:0], 1'b1};
@@ -222,14 +223,6 @@ module window_close #(
     .rdata     (baseline_rdata)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      baseline <= '0;
-    end else begin
-      baseline <= baseline_rdata;
-    end
-  end
-
   assign mem_rdata = mem_ack ? baseline : 32'd0;
 
   // ROUND
@@ -242,8 +235,9 @@ module window_close #(
   logic [11:0]        round_half;
   logic               round_clk;
 
-  // The shift is fixed while a frame runs, so its rounding constant is decoded a cycle ahead.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The shift is fixed while a frame runs, so its rounding constant is decoded a cycle ahead, in the
+  // cycle that loads the select stage.
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       round_half <= '0;
     end else begin
@@ -334,6 +328,23 @@ module window_close #(
   logic [3:0]         out_receiver;
   logic               out_frame_last;
   logic               out_clk;
+
+  // The baseline word is read by the output stage after a drive bin's read, and as register read data
+  // with mem_ack, so it is taken only in the cycles before those.
+  clock_gate u_baseline_gate (
+    .clk     (clk),
+    .en      (round_valid || mem_reading),
+    .test_en (test_mode),
+    .gclk    (baseline_clk)
+  );
+
+  always_ff @(posedge baseline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      baseline <= '0;
+    end else begin
+      baseline <= baseline_rdata;
+    end
+  end
 
   assign base_i = (shift_bin < 5'd16) ? {{14{baseline[15]}}, baseline[15:0]} : 30'd0;
   assign base_q = (shift_bin < 5'd16) ? {{14{baseline[31]}}, baseline[31:16]} : 30'd0;
