@@ -141,10 +141,20 @@ module csr #(
   logic write_threshold;
   logic write_schedule;
   logic write_frequency;
+  logic transfer_clk;
 
   assign register_write = req_valid && req_write && !refuse && !memory;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every write strobe is asserted together with rsp_valid, and the response registers are zero outside
+  // rsp_valid, so the strobes, ctrl_enable and the response change only on this gate's edges.
+  clock_gate u_transfer_gate (
+    .clk     (clk),
+    .en      (req_valid || rsp_valid || mem_ack),
+    .test_en (test_mode),
+    .gclk    (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ctrl      <= 1'b0;
       write_config    <= 1'b0;
@@ -169,7 +179,7 @@ module csr #(
   end
 
   // CONTROL AND CONFIGURATION
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
     end else if (write_ctrl) begin
@@ -261,7 +271,10 @@ module csr #(
   end
 
   // SCHEDULED BINS
+  // The set changes only in the cycle after a schedule or configuration write.
   logic [BINS-1:0] scheduled;
+  logic            schedule_changed;
+  logic            scheduled_clk;
 
   always_comb begin
     scheduled = '0;
@@ -277,6 +290,21 @@ module csr #(
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      schedule_changed <= 1'b0;
+    end else begin
+      schedule_changed <= write_schedule || write_config;
+    end
+  end
+
+  clock_gate u_scheduled_gate (
+    .clk     (clk),
+    .en      (schedule_changed),
+    .test_en (test_mode),
+    .gclk    (scheduled_clk)
+  );
+
+  always_ff @(posedge scheduled_clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_scheduled <= '0;
     end else begin
@@ -479,7 +507,7 @@ module csr #(
   assign memory_start = req_valid && !refuse && memory;
   assign memory_end   = mem_req && mem_ack;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       rsp_error <= 1'b0;
