@@ -46,6 +46,7 @@ module result_out (
   logic drop_this;
   logic accept;
   logic drop;
+  logic fifo_clk;
 
   assign beats_full  = waiting >= 5'd16;
   assign extra_taken = waiting == 5'd17;
@@ -63,7 +64,16 @@ module result_out (
   assign accept = beat_valid && !drop_this;
   assign drop   = beat_valid && drop_this;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The drop state, the drop events and the pointers change only with a beat, while beats are stored, or
+  // to clear an event.
+  clock_gate u_fifo_gate (
+    .clk     (clk),
+    .en      (beat_valid || stored != '0 || ev_overflow),
+    .test_en (test_mode),
+    .gclk    (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_rest  <= 1'b0;
       drop_whole <= 1'b0;
@@ -81,7 +91,7 @@ module result_out (
   end
 
   // DROP EVENTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_overflow    <= 1'b0;
       ev_drop_beat   <= 1'b0;
@@ -135,7 +145,7 @@ module result_out (
     assign entry_last[index] = last;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
