@@ -238,11 +238,16 @@ sample buffer write, so the engine gate is open before the first beat of a
 frame needs it, and no beat is lost on leaving idle.
 
 Below the root gate, register groups with an enable (register-file bins, lane
-pipelines, register groups, FIFO entries, sums) have their own gates. The SRAMs
-are disabled when not accessed. In idle, with ``pclk`` running and no APB
-traffic, only the clock root, the pin registers' gates, the crossing's
-synchronizers and the reset synchronizers toggle in ``clk``. The sheet's idle
-limit is 15% of full-load standard-cell power, clock tree included.
+pipelines, register groups, FIFO entries, sums) have their own gates. So do
+registers that load every cycle but are read only in some: a pipeline stage is
+clocked only when its input stage is valid, an SRAM read capture only in the
+cycle its read data is on the macro pins, and the hop step's registers only
+outside its idle state. Each of these gates is enabled from flip-flops through a
+few gates, and a register whose next value needs a late condition stays on the
+engine clock. The SRAMs are disabled when not accessed. In idle, with ``pclk``
+running and no APB traffic, only the clock root, the pin registers' gates, the
+crossing's synchronizers and the reset synchronizers toggle in ``clk``. The
+sheet's idle limit is 15% of full-load standard-cell power, clock tree included.
 
 Resets and crossings
 --------------------
