@@ -324,7 +324,6 @@ module tone_lane #(
   // The bin travels decoded, so that the register file's read and write selects start from flip-flops on
   // the accumulate path.
   logic [BINS-1:0] product_select;
-  logic            select_clk;
   logic            acc_clk;
 
   always_comb begin
@@ -333,15 +332,7 @@ module tone_lane #(
     end
   end
 
-  // The select must return to zero after each product, so its gate stays open for one more cycle.
-  clock_gate u_select_gate (
-    .clk     (clk),
-    .en      (product_valid || acc_select != '0),
-    .test_en (test_mode),
-    .gclk    (select_clk)
-  );
-
-  always_ff @(posedge select_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_select <= '0;
     end else begin
