@@ -63,6 +63,12 @@ foreach {pin net} $sram_clocks {
     $pin connect [lindex $best 0]
     puts [format "%-40s on %-24s %7.1f um from its driver" [[$pin getInst] getName] [[lindex $best 0] getName] \
         [microns [lindex $best 1]]]
+
+    # The leaf may be built of the smallest buffer, too weak for the SRAM's clock wire.
+    set driver [[[lindex $best 0] getFirstOutput] getInst]
+    if {[lsearch $clock_buffers [[$driver getMaster] getName]] < [lsearch $clock_buffers $sram_leaf_buffer]} {
+        $driver swapMaster [[ord::get_db] findMaster $sram_leaf_buffer]
+    }
 }
 
 # IDLE CLOCK TREES

@@ -74,6 +74,7 @@ set setup_margin 0.3                    ;# ns kept by setup repair at placement,
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_slew 0.15                 ;# ns at register pins, slow corner
+set sram_leaf_buffer sg13g2_buf_8       ;# least size of a leaf that also drives an SRAM clock pin
 set idle_chain_buffer sg13g2_buf_1      ;# free-running clk and pclk trees
 set idle_leaf_buffer sg13g2_buf_2
 set clock_cluster_size 8                ;# the kit's fanout limit, clock nets included
