@@ -39,63 +39,75 @@ report_worst_slack -min
 report_worst_slack -max > $eco_report
 report_worst_slack -min >> $eco_report
 
-# REPAIR
-# The sign-off reads hold at the fast corner a few picoseconds above this repair. Its margin keeps the SRAM
-# inputs, the block's nearest hold paths, at release 1.0's 0.076 ns or more.
+# REPAIR ROUNDS
+# The sign-off reads hold at the fast corner a few picoseconds above this repair. The margin keeps the SRAM
+# inputs, the block's nearest hold paths, at release 1.0's 0.076 ns or more. Routing the repaired nets moves
+# their parasitics, so each round reads the new routes again, and another round follows while setup misses
+# or hold stays below the aim.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.1
+set eco_hold_aim 0.09
+set eco_rounds 3
 set block [ord::get_db_block]
 remove_fillers
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# PLACEMENT OF NEW AND RESIZED CELLS
-# Cells that kept their master stay where they are, so that only the changed cells and their nets are
-# routed again.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-}
-puts "[llength $changed] new or resized cells"
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose -report_file_name [file join $build_dir reports eco_placement.rpt]
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $eco_hold_margin
 
-# ROUTING OF THE CHANGED NETS
-set nets [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
+    # Cells that kept their master stay where they are, so that only the changed cells and their nets are
+    # routed again.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
         }
     }
-}
-global_route -start_incremental
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    puts "round $round: [llength $changed] new or resized cells"
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose -report_file_name [file join $build_dir reports eco_placement.rpt]
+
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    global_route -start_incremental
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file [file join $build_dir reports eco_congestion.rpt]
+    puts "round $round: [dict size $nets] nets routed again"
+    detailed_route -output_drc [file join $build_dir reports eco_drc.rpt]
+
+    read_corner_parasitics
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
+    if {$setup >= 0 && $hold >= $eco_hold_aim} {
+        break
     }
 }
-global_route -end_incremental -congestion_report_file [file join $build_dir reports eco_congestion.rpt]
-puts "[dict size $nets] nets routed again"
-detailed_route -output_drc [file join $build_dir reports eco_drc.rpt]
 
 # FILL
 filler_placement $filler_cells
