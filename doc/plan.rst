@@ -249,6 +249,25 @@ running and no APB traffic, only the clock root, the pin registers' gates, the
 crossing's synchronizers and the reset synchronizers toggle in ``clk``. The
 sheet's idle limit is 15% of full-load standard-cell power, clock tree included.
 
+The clock tree is laid out for the power it draws in each state:
+
+* The free-running loads of ``clk`` (the root gate and its enable flop, the
+  reset synchronizer, the sample-bus pin registers and their gate, the
+  crossing's synchronizers) sit in two rows beside the ``clk`` pin, so that
+  about 0.4 mm of clock wire toggles in idle.
+* The ``pclk`` registers sit in a 200 × 200 um region at the APB pins.
+* Both idle trees are built from the two smallest buffers. The free-running
+  loads are clocked about 0.3 ns before the gated registers, and hold repair
+  pads the few paths between them.
+* The rest of the tree uses buffers from ``buf_1`` up, with a slew aim of 0.15
+  ns at the slow corner, and registers are placed in lines by their clock, so
+  that a gated net spans less of the core.
+
+With the root gate open, the tree from the root gate to the group gates runs
+in every cycle. It reaches the group gates, eight SRAMs and 207 registers that
+load in nearly every engine cycle or need a late enable. Everything below a
+group gate runs only in the cycles its enable passes.
+
 Resets and crossings
 --------------------
 
