@@ -161,3 +161,48 @@ clocks before the tree).
      -
      - 0
      - 949,084
+   * - 14_power_split
+     - eb87496 (1.0 build inputs)
+     - make signoff, power split
+     - +0.281
+     - 0
+     - +0.076
+     -
+     - 0
+     - 949,084
+   * - 15_clock_trees, trial A
+     - trial flow on 1.0's RTL
+     - routed, power check
+     - +0.13 (repair's reading)
+     - 0
+     - +0.07 (repair's reading)
+     -
+     -
+     -
+   * - 15_clock_trees, trial B
+     - trial flow on 1.0's RTL
+     - sign-off, timing and power checks
+     - +0.147
+     - 0
+     - +0.102
+     -
+     -
+     -
+   * - 16_gating_release, first record run
+     - 212c2a8
+     - make signoff, failed clocks (slew 205 ps)
+     - +0.280
+     - 0
+     - +0.090
+     -
+     - 0
+     - 939,496
+   * - 16_gating_release, record run
+     - 6c060ca
+     - make signoff with --record
+     - +0.180
+     - 0
+     - +0.100
+     -
+     - 0
+     - 944,613
