@@ -219,5 +219,44 @@ about 2,450 hold buffers, most of them on SRAM inputs, for 0.2 mW at full load.
 Release run
 -----------
 
-The release run on a clean checkout of the tag follows this record's commit
-and is written here once it has run.
+``make signoff THREADS=8 SIGNOFF_FLAGS="--release -j 8"`` on a clean checkout
+of the commit tagged ``v1.1`` (960e5b5) took 62 minutes beside the two runs
+below. Its verdict::
+
+    PASS  faults       5 of 5 items passed, 1086 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS demod: 32 passed; not applicable: frozen, levels
+
+Every figure equals the record run's but the RTL simulation's run time, and the
+routed DEF is the same byte for byte (the GDS files differ only in their
+header dates). The planted faults were all caught, the idle power check's among
+them. The project's checks after it::
+
+    utilization 0.460 against 0.48 at the start (cells 878865 um2, macros 526984 um2, core 3059372 um2)
+    6 passed, 0 failed
+    scan shift passed
+    four-state run passed
+    power_idle_target 0.1830 mW (at most 0.30)
+    power_full_target 21.7711 mW (at most 25.00)
+    power_ratio 0.0084 (limit 0.1500)
+    power ratio pass
+
+Beside it:
+
+* the kit's extra DRC rules on the record run's GDS, ``signoff run --only drc
+  -j 4`` with a copy of signoff/demod.toml in the build folder that leaves out
+  ``[decks] extra_rules = false``: 862 rules, 0 markers, 81 minutes;
+* ``.ci/run`` on a clean clone of 960e5b5 with an empty ``HOME``: passed in
+  about 10 minutes.
+
+``make views`` built the views from the same database, and their check passed
+56 items. The committed LEF and Liberty models equal the rebuilt ones (the
+sign-off's rebuilt check).
+
+What these runs left out, in the sign-off's words::
+
+    note: density was not checked
+    note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+    note: static, with ideal supplies: VDD over its 87 pin shapes on TopMetal1; VSS over its 90 pin shapes on TopMetal1
+    note: not a full proof: 125 of 25828 compare points rest on 20000 random cycles (u_lane0.phase[7], ...)
+    note: activity comes from a run without cell delays, so glitch power is left out

@@ -206,3 +206,12 @@ clocks before the tree).
      -
      - 0
      - 944,613
+   * - 16_gating_release, release run
+     - 960e5b5 (tag v1.1)
+     - make signoff, clean checkout, release bars
+     - +0.180
+     - 0
+     - +0.100
+     -
+     - 0
+     - 944,613
