@@ -67,11 +67,13 @@ sums. Each lane computes its bin's phase, reads its own tone table (TT0 to TT3,
 multiplies the sample by the cosine and sine. The products are added into the
 bin's 28-bit ``I`` and ``Q`` in the accumulator register file.
 
-The register file holds one receiver's bins. Two 256 × 64 banks (BANK0 for even
-bins, BANK1 for odd bins, one bin a word at address ``{r, b[4:1]}``) keep every
-receiver's sums between blocks of a window. In a window's first block the fill
-writes zeros and the banks are not read. In its last block the spill goes to the
-window close instead of the banks.
+The register file holds one receiver's bins. Two 256 × 64 banks keep every
+receiver's sums between blocks of a window, one bin a word at address
+``{r, b[4:1]}``. Bin ``b`` of receiver ``r`` is kept in BANK0 when ``b[0]`` and
+``r[0]`` are equal and in BANK1 otherwise, so that each bin's spill and the next
+receiver's fill of it fall in different banks (see Swap timeline). In a
+window's first block the fill writes zeros and the banks are not read. After
+its last block the spilled sums are read back for the window close.
 
 The window close rounds, subtracts the baseline from the baseline memory BL
 (256 × 32, one complex 16-bit word a receiver and drive tone), saturates, packs
@@ -153,53 +155,116 @@ transport stage E5 gives that wire a cycle of its own.
 Swap timeline
 -------------
 
-Each register-file pair carries a tag that says which receiver pass it holds.
-A slot issues only when every valid lane's bin holds the current pass. Between
-passes the swap runs pair by pair (bins ``2k`` and ``2k+1``, one in each bank):
+Each bin of the register file carries a tag that says which receiver pass it
+holds. A slot issues only when every valid lane's bin holds the current pass.
+Between passes the swap moves the bins one at a time, each on its own:
 
-1. The swap after a pass starts with its last sample, whether or not the next
-   block has arrived. A pair may go once the last slot that names either of its
-   bins has accumulated in that sample. Each pair's first and last slot are
-   recorded from the first sample of a pass; a pair that no slot names may go
-   from the first accumulate on, and comes after the named ones.
-2. Every pair goes in every swap. Of the pairs that may go, the one whose
-   first slot is earliest goes first (the lowest pair among equals), because
-   the next receiver's first sample needs it first. One pair goes every second
-   cycle: its command spills the pair through the two spill ports into the
-   banks at the old receiver's address and reads the next receiver's pair,
-   which the fill ports write three cycles later (or writes zeros in a
-   window's first block).
-3. The pair's tag turns with its command. A slot that issues in that cycle
-   reaches the register file six cycles later, after the fill.
+1. The swap after a pass starts with its last vector, whether or not the next
+   block has arrived. A bin may go once the last slot that names it has
+   accumulated in that vector, which is seven cycles after that slot issued.
+   Each bin's last slot is recorded from the first vector of every pass, and
+   its first slot from the first pass of a frame.
+2. Every bin goes in every swap, one a cycle. Of the bins that may go, the one
+   whose first slot is earliest goes first (the lowest bin among equals),
+   because the next receiver's first vector needs it first. A bin that no slot
+   names goes only in a cycle in which no named bin may go.
+3. A bin's command reads it through the spill port of its parity. In the next
+   cycle the spill is registered at the pins of the old receiver's bank for
+   the bin, with the old receiver's address, and the fill read at the pins of
+   the other bank, with the next receiver's address. Both banks are accessed
+   in the same cycle, so commands can follow each other in every cycle, and
+   the fill port writes the bin four cycles after its command. In a window's
+   first block the fill writes zeros in the command's cycle and no bank is
+   read.
+4. The bin's tag turns with its command. A slot that issues in the command's
+   cycle accumulates six cycles later, after the fill.
 
-The swap's order follows the schedule, so the window close cannot take the
-pairs from the spill ports. After a window's last pass, once the swap's last
-spill has been written, the pairs are read back from the banks in bin order,
-one every second cycle, and the next swap waits until they are all read. A
-command holds both banks for two cycles (fill read, then spill write), so reads
-and swap commands never share a bank cycle. With eight slots the reads end long
-before the next swap; with one slot they lengthen a pass by about ``2P``
-cycles, well within its budget.
+The swap's order follows the schedule, so the window close cannot take the bins
+from the spill ports. After a window's last pass, once the swap's last spill
+has been written, the bins are read back from the banks one pair a read (bin
+``2k`` from bank ``r[0]``, bin ``2k+1`` from the other, at the same address),
+one pair every second cycle in bin order, and the next swap waits until they
+are all read. A read-back is not started in a cycle whose bank access belongs
+to a command, so reads and commands never share a bank cycle. A read-back takes
+``2P`` cycles, ``P`` = ⌈``BINS`` / 2⌉.
+
+The stall of the next pass is bounded as follows, with ``S`` slots and ``B``
+named bins (at most ``BINS``). Let slot ``s`` of the last vector issue at cycle
+``T`` + ``s``, so that a bin whose last slot is ``l`` may go from ``T`` + ``l``
++ 7 on, and slot ``j`` of the next pass's first vector issues at ``T`` + ``S``
++ ``j`` + ``D_j``, where ``D_j`` is the stall so far. The bins that this slot
+and the slots before it name must have gone by the cycle before. Take the bins
+whose first slot is ``j`` or earlier, and let ``τ`` be the last cycle before
+the last of them goes in which the swap was idle or moved another bin. All of
+them that go after ``τ`` could not go at ``τ``, so their last slot is at least
+``u`` = ``τ`` - ``T`` - 6, and from ``τ`` on they go one a cycle. There are at
+most ``4(j + 1)`` of them (they are named in slots 0 to ``j``), at most
+``4(S - u)`` (they are named again in slots ``u`` to ``S`` - 1) and at most
+``B``. Hence
+
+    ``D_j ≤ u - j + 7 - S + min(4(j + 1), 4(S - u), B)``
+
+and the stall of a pass, ``D``, is the largest of these over ``u`` and ``j``
+from 0 to ``S`` - 1. Slots of later vectors never wait, since every named bin
+has gone by then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BINS``
+     - ``D``, eight slots
+     - Worst ``(u, j)``
+     - Cycles a pass
+     - Cycles a vector
+   * - 24 to 26
+     - 20
+     - (2, 5)
+     - 276
+     - 138
+   * - 27
+     - 21
+     - (1, 6)
+     - 277
+     - 138.5
+   * - 28 to 30
+     - 22
+     - (1, 6), and (0, 7) at 30
+     - 278
+     - 139
+
+The bound is reached by these schedules, which the testbench runs:
+
+* ``(2, 5)``: slots 0 and 1 name eight bins, slots 2 to 5 name 16 others once,
+  and slots 6 and 7 name the first eight again in reverse order. Nothing may go
+  before the last vector's slot 2 has accumulated, and from then on the 24 bins
+  that the next vector's slots 0 to 5 need go one a cycle.
+* ``(1, 6)``: slot 0 names four bins that slot 7 names again, and slots 1 to 6
+  name 24 others once.
+* ``(0, 7)`` at 30 bins: every bin named once in ascending order, which is the
+  workload's schedule.
 
 With eight slots a pass takes 256 cycles of issue and the budget is 288
-(4,608 / 16), so the swap may stall the next pass by 32 cycles. Every pair is
-ready at the latest seven cycles after the last slot of the last sample issues,
-and from then on one goes every second cycle, so the stall is at most
-``2P + 5`` cycles. At 24 bins a block therefore takes at most
-16 × (256 + 29) = 4,560 cycles, 142.5 a vector, for every legal schedule; with
-fewer slots the budget is larger than any stall. The bench figure
-``vector_cycles`` (cycles from a window's last sample beat to its
-``res_tlast``, divided by 32) also counts the last receiver's close, and must
-stay at or below 144. The worst schedules found at 24 bins gave 142.
+(4,608 / 16), so the stall may be at most 32 cycles. It is at most 22 at every
+``BINS`` from 24 to 30, so a block takes at most 16 × 278 = 4,448 cycles, 139 a
+vector, for every legal schedule. With fewer slots ``32S + D`` is at most 246
+(seven slots). A closing pass's read-back adds ``2P`` + 3 cycles before the next
+swap can start, which delays a pass only when ``S`` is small: a pass then takes
+at most ``2P + BINS`` + 20 cycles, 80 at 30 bins, far within its budget. The
+bench figure ``vector_cycles`` (cycles from a window's last sample beat to its
+``res_tlast``, divided by 32 and rounded up) also counts the last receiver's
+swap, read-back and close, about 80 cycles, and must stay at or below 144.
 
-The bound stays within the 32 cycles while ``2P + 5`` does, that is up to 26
-bins. At 27 and 28 bins it is 144.5 cycles a vector and at 29 and 30 bins
-145.5, against the sheet's statement that 28 bins, and even 30, fit in 144. At
-30 bins the workload schedule (bins in ascending order) and a descending one
-gave 141, but a schedule whose first four slots name all 15 pairs and whose
-later slots name some of them again gave 145. The banks move one bin a cycle
-each, so the stall cannot fall much below ``2P`` for such schedules. At the
-chosen 24 bins every legal schedule keeps the rate.
+The moves that the swap replaced are kept here because they set its design.
+Release 1.1 moved bins ``2k`` and ``2k+1`` together, with even bins in BANK0
+and odd bins in BANK1, one pair every second cycle. A pair could go only when
+both bins were done and was needed when either was first named, so a schedule
+whose first slots name one bin of every pair and whose last slots name the
+other stalled each pass by up to ``2P + 5`` cycles, 145 cycles a vector at 30
+bins (run record 17). Moving bins one at a time in the same banks would not have
+been enough: a schedule that names only even bins leaves all the work to
+BANK0, one bin every second cycle. With the bank chosen by ``b[0]`` and
+``r[0]``, every bin's two accesses fall in different banks in one cycle,
+whatever the schedule.
 
 Size
 ----
