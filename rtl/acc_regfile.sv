@@ -11,16 +11,16 @@ module acc_regfile #(
   input  logic [3:0][19:0]      acc_i,
   input  logic [3:0][19:0]      acc_q,
 
-  // FILL, ONE PAIR OF BINS
+  // FILL, ONE BIN THROUGH THE PORT OF ITS PARITY
   input  logic                  fill_en,
   input  logic                  fill_zero,
-  input  logic [3:0]            fill_pair,
-  input  logic [55:0]           fill_even,      // {I, Q} of bin 2k
-  input  logic [55:0]           fill_odd,       // {I, Q} of bin 2k+1
+  input  logic [4:0]            fill_bin,
+  input  logic [55:0]           fill_even,      // {I, Q} of an even bin
+  input  logic [55:0]           fill_odd,       // {I, Q} of an odd bin
 
-  // SPILL, ONE PAIR OF BINS, REGISTERED
+  // SPILL, ONE BIN THROUGH THE PORT OF ITS PARITY, REGISTERED
   input  logic                  spill_en,
-  input  logic [3:0]            spill_pair,
+  input  logic [4:0]            spill_bin,
   output logic [55:0]           spill_even,
   output logic [55:0]           spill_odd
 );
@@ -64,7 +64,7 @@ module acc_regfile #(
 
   always_comb begin
     for (int b = 0; b < BINS; b++) begin
-      fill_hit[b] = fill_en && fill_pair == 4'(b / 2);
+      fill_hit[b] = fill_en && fill_bin == 5'(b);
       write[b] = fill_hit[b];
       write_i[b] = '0;
       write_q[b] = '0;
@@ -119,36 +119,50 @@ module acc_regfile #(
   // SPILL READ
   logic [55:0] spill_even_next;
   logic [55:0] spill_odd_next;
-  logic        spill_clk;
+  logic        spill_even_clk;
+  logic        spill_odd_clk;
 
   always_comb begin
     spill_even_next = '0;
     spill_odd_next = '0;
     for (int k = 0; k < PAIRS; k++) begin
-      if (spill_pair == 4'(k)) begin
+      if (spill_bin[4:1] == 4'(k)) begin
         spill_even_next = spill_even_next | {bin_i[2*k], bin_q[2*k]};
       end
     end
     for (int b = 1; b < BINS; b += 2) begin
-      if (spill_pair == 4'(b / 2)) begin
+      if (spill_bin[4:1] == 4'(b / 2)) begin
         spill_odd_next = spill_odd_next | {bin_i[b], bin_q[b]};
       end
     end
   end
 
-  clock_gate u_spill_gate (
+  clock_gate u_spill_even_gate (
     .clk     (clk),
-    .en      (spill_en),
+    .en      (spill_en && !spill_bin[0]),
     .test_en (test_mode),
-    .gclk    (spill_clk)
+    .gclk    (spill_even_clk)
   );
 
-  always_ff @(posedge spill_clk or negedge rst_n) begin
+  always_ff @(posedge spill_even_clk or negedge rst_n) begin
     if (!rst_n) begin
       spill_even <= '0;
-      spill_odd <= '0;
     end else begin
       spill_even <= spill_even_next;
+    end
+  end
+
+  clock_gate u_spill_odd_gate (
+    .clk     (clk),
+    .en      (spill_en && spill_bin[0]),
+    .test_en (test_mode),
+    .gclk    (spill_odd_clk)
+  );
+
+  always_ff @(posedge spill_odd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spill_odd <= '0;
+    end else begin
       spill_odd <= spill_odd_next;
     end
   end

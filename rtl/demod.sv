@@ -324,13 +324,12 @@ module demod #(
   logic [9:0]      issue_sample;
   logic            fill_en;
   logic            fill_zero;
-  logic [3:0]      fill_pair;
+  logic [4:0]      fill_bin;
   logic            spill_en;
-  logic [3:0]      spill_pair;
-  logic            bank_read;
-  logic [7:0]      bank_read_addr;
-  logic            bank_write;
-  logic [7:0]      bank_write_addr;
+  logic [4:0]      spill_bin;
+  logic [1:0]      bank_request;
+  logic [1:0]      bank_write;
+  logic [1:0][7:0] bank_addr;
   logic            close_valid;
   logic [3:0]      close_pair;
   logic [3:0]      close_receiver;
@@ -369,13 +368,12 @@ module demod #(
     .issue_sample       (issue_sample),
     .fill_en            (fill_en),
     .fill_zero          (fill_zero),
-    .fill_pair          (fill_pair),
+    .fill_bin           (fill_bin),
     .spill_en           (spill_en),
-    .spill_pair         (spill_pair),
-    .bank_read          (bank_read),
-    .bank_read_addr     (bank_read_addr),
+    .spill_bin          (spill_bin),
+    .bank_request       (bank_request),
     .bank_write         (bank_write),
-    .bank_write_addr    (bank_write_addr),
+    .bank_addr          (bank_addr),
     .close_valid        (close_valid),
     .close_pair         (close_pair),
     .close_receiver     (close_receiver),
@@ -506,28 +504,27 @@ module demod #(
     .acc_q      (acc_q),
     .fill_en    (fill_en),
     .fill_zero  (fill_zero),
-    .fill_pair  (fill_pair),
+    .fill_bin   (fill_bin),
     .fill_even  (fill_even),
     .fill_odd   (fill_odd),
     .spill_en   (spill_en),
-    .spill_pair (spill_pair),
+    .spill_bin  (spill_bin),
     .spill_even (spill_even),
     .spill_odd  (spill_odd)
   );
 
   bank_ctrl u_bank_ctrl (
-    .clk        (gclk),
-    .rst_n      (rst_sync_n),
-    .test_mode  (scan_mode),
-    .read       (bank_read),
-    .read_addr  (bank_read_addr),
-    .read_even  (fill_even),
-    .read_odd   (fill_odd),
-    .write      (bank_write),
-    .write_addr (bank_write_addr),
-    .write_even (spill_even),
-    .write_odd  (spill_odd),
-    .busy       (bank_busy)
+    .clk           (gclk),
+    .rst_n         (rst_sync_n),
+    .test_mode     (scan_mode),
+    .request       (bank_request),
+    .request_write (bank_write),
+    .request_addr  (bank_addr),
+    .write_even    (spill_even),
+    .write_odd     (spill_odd),
+    .read_even     (fill_even),
+    .read_odd      (fill_odd),
+    .busy          (bank_busy)
   );
 
   // WINDOW CLOSE

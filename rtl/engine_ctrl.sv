@@ -1,4 +1,4 @@
-// Block, receiver, vector and slot sequencer with the fill and spill swaps between receiver passes.
+// Block, receiver, vector and slot sequencer with the bin swaps between receiver passes.
 module engine_ctrl #(
   parameter int BINS = 28
 ) (
@@ -44,15 +44,14 @@ module engine_ctrl #(
   // REGISTER FILE
   output logic                  fill_en,
   output logic                  fill_zero,
-  output logic [3:0]            fill_pair,
+  output logic [4:0]            fill_bin,
   output logic                  spill_en,
-  output logic [3:0]            spill_pair,
+  output logic [4:0]            spill_bin,
 
-  // BANKS
-  output logic                  bank_read,
-  output logic [7:0]            bank_read_addr,
-  output logic                  bank_write,
-  output logic [7:0]            bank_write_addr,
+  // BANK REQUESTS
+  output logic [1:0]            bank_request,
+  output logic [1:0]            bank_write,
+  output logic [1:0][7:0]       bank_addr,
 
   // WINDOW CLOSE
   output logic                  close_valid,
@@ -250,7 +249,7 @@ module engine_ctrl #(
   logic [4:0]       vector;
   logic [2:0]       slot;
   logic             issue_parity;
-  logic [PAIRS-1:0] tag;                        // pass parity each pair holds
+  logic [BINS-1:0]  tag;                        // pass parity each bin holds
   logic             swap_parity;
   logic [31:0]      slot_word;
   logic [3:0]       lane_valid;
@@ -271,8 +270,8 @@ module engine_ctrl #(
         end
       end
       lane_ready[lane] = 1'b1;
-      for (int k = 0; k < PAIRS; k++) begin
-        if (lane_bin[lane][4:1] == 4'(k) && tag[k] != issue_parity) begin
+      for (int b = 0; b < BINS; b++) begin
+        if (lane_bin[lane] == 5'(b) && tag[b] != issue_parity) begin
           lane_ready[lane] = !lane_valid[lane];
         end
       end
@@ -358,14 +357,14 @@ module engine_ctrl #(
     end
   end
 
-  // FIRST AND LAST SLOT OF EACH PAIR
-  // Recorded from the first vector of every pass. A pair is only rewritten once the current pass has
+  // FIRST AND LAST SLOT OF EACH BIN
+  // Recorded from the first vector of every pass. A bin is only rewritten once the current pass has
   // refilled it, so a swap still running from the previous pass never sees a smaller value. The first
   // slot is taken once a frame, from its first pass, and orders the swap.
-  logic [PAIRS-1:0][2:0] last_slot;
-  logic [PAIRS-1:0][2:0] first_slot;
-  logic [PAIRS-1:0]      first_seen;
-  logic                  last_slot_clk;
+  logic [BINS-1:0][2:0] last_slot;
+  logic [BINS-1:0][2:0] first_slot;
+  logic [BINS-1:0]      first_seen;
+  logic                 last_slot_clk;
 
   clock_gate u_last_slot_gate (
     .clk     (clk),
@@ -384,13 +383,13 @@ module engine_ctrl #(
       first_slot <= '1;
       first_seen <= '0;
     end else begin
-      for (int k = 0; k < PAIRS; k++) begin
+      for (int b = 0; b < BINS; b++) begin
         for (int lane = 0; lane < 4; lane++) begin
-          if (lane_valid[lane] && lane_bin[lane][4:1] == 4'(k)) begin
-            last_slot[k] <= slot;
-            if (!first_seen[k]) begin
-              first_slot[k] <= slot;
-              first_seen[k] <= 1'b1;
+          if (lane_valid[lane] && lane_bin[lane] == 5'(b)) begin
+            last_slot[b] <= slot;
+            if (!first_seen[b]) begin
+              first_slot[b] <= slot;
+              first_seen[b] <= 1'b1;
             end
           end
         end
@@ -425,68 +424,71 @@ module engine_ctrl #(
   end
 
   // SWAP
-  // A pair may go once the last slot that names it has accumulated. Of the pairs that may go, the one that
-  // the next pass needs first goes first, so that a schedule in any bin order keeps the swap short.
-  logic             swap_armed;
-  logic [PAIRS-1:0] swap_sent;                  // pairs commanded in this swap
-  logic [3:0]       swap_count;
-  logic [3:0]       swap_pair;
-  logic [3:0]       swap_receiver;
-  logic             swap_zero;
-  logic             swap_close;
-  logic             swap_frame_last;
-  logic             swap_go;
-  logic             swap_end;
-  logic             arm;
-  logic             all_done;
-  logic             command_gap;
-  logic             close_pending;              // a closing pass's pairs wait to be read back
-  logic [PAIRS-1:0] pair_ready;
-  logic [7:0]       level_ready;
-  logic [2:0]       first_level;
-  logic             any_ready;
+  // A bin may go once the last slot that names it has accumulated. Of the bins that may go, the one that
+  // the next pass needs first goes first. Bins that no slot names come last, so they never hold up one
+  // that the next pass needs.
+  logic            swap_armed;
+  logic [BINS-1:0] swap_sent;                   // bins commanded in this swap
+  logic [4:0]      swap_count;
+  logic [4:0]      swap_bin;
+  logic [3:0]      swap_receiver;
+  logic            swap_zero;
+  logic            swap_close;
+  logic            swap_frame_last;
+  logic            swap_go;
+  logic            swap_end;
+  logic            arm;
+  logic            all_done;
+  logic            close_pending;               // a closing pass's bins wait to be read back
+  logic [BINS-1:0] bin_ready;
+  logic [8:0]      level_ready;
+  logic [3:0]      first_level;
+  logic            any_ready;
 
-  // The last pair also waits for the last slot, so that no mark of this pass reaches the next swap.
+  // The last bin also waits for the last slot, so that no mark of this pass reaches the next swap.
   assign all_done = done_count == {1'b0, cfg_slots} + 4'd1;
   assign arm = issue_go && vector_last && slot == '0;
 
   always_comb begin
-    for (int k = 0; k < PAIRS; k++) begin
-      pair_ready[k] = swap_armed
-                   && !swap_sent[k]
-                   && tag[k] == swap_parity
-                   && (done_count > {1'b0, last_slot[k]} || all_done);
+    for (int b = 0; b < BINS; b++) begin
+      bin_ready[b] = swap_armed
+                  && !swap_sent[b]
+                  && tag[b] == swap_parity
+                  && (done_count > {1'b0, last_slot[b]} || all_done);
     end
   end
 
-  // PAIR CHOICE
+  // BIN CHOICE
+  // Level 8 holds the bins that no slot names.
   always_comb begin
     level_ready = '0;
-    for (int k = 0; k < PAIRS; k++) begin
-      if (pair_ready[k]) begin
-        level_ready[first_slot[k]] = 1'b1;
+    for (int b = 0; b < BINS; b++) begin
+      if (bin_ready[b] && first_seen[b]) begin
+        level_ready[4'(first_slot[b])] = 1'b1;
+      end
+      if (bin_ready[b] && !first_seen[b]) begin
+        level_ready[8] = 1'b1;
       end
     end
-    first_level = '0;
+    first_level = 4'd8;
     for (int level = 7; level >= 0; level--) begin
       if (level_ready[level]) begin
-        first_level = 3'(level);
+        first_level = 4'(level);
       end
     end
     any_ready = level_ready != '0;
-    swap_pair = '0;
-    for (int k = PAIRS - 1; k >= 0; k--) begin
-      if (pair_ready[k] && first_slot[k] == first_level) begin
-        swap_pair = 4'(k);
+    swap_bin = '0;
+    for (int b = BINS - 1; b >= 0; b--) begin
+      if (bin_ready[b] && (first_seen[b] ? {1'b0, first_slot[b]} : 4'd8) == first_level) begin
+        swap_bin = 5'(b);
       end
     end
   end
 
   assign swap_go = any_ready
-                && !command_gap
                 && !close_pending
-                && (swap_count != 4'(PAIRS - 1) || all_done);
-  assign swap_end = swap_go && swap_count == 4'(PAIRS - 1);
+                && (swap_count != 5'(BINS - 1) || all_done);
+  assign swap_end = swap_go && swap_count == 5'(BINS - 1);
 
   logic swap_clk;
   logic done_clk;
@@ -534,12 +536,12 @@ module engine_ctrl #(
       swap_zero <= (receiver == 4'd15) ? active_window_last : active_window_first;
       swap_frame_last <= active_frame_last;
     end else begin
-      for (int k = 0; k < PAIRS; k++) begin
-        if (swap_pair == 4'(k)) begin
-          swap_sent[k] <= 1'b1;
+      for (int b = 0; b < BINS; b++) begin
+        if (swap_bin == 5'(b)) begin
+          swap_sent[b] <= 1'b1;
         end
       end
-      swap_count <= swap_count + 4'd1;
+      swap_count <= swap_count + 5'd1;
       if (swap_end) begin
         swap_armed <= 1'b0;
         swap_parity <= !swap_parity;
@@ -548,21 +550,18 @@ module engine_ctrl #(
   end
 
   // SWAP COMMAND
-  // Commands go out every second cycle, because a bank spill writes in the cycle after its fill read.
+  // The command reads the bin through the spill port of its parity.
   logic       command_valid;
-  logic [3:0] command_pair;
+  logic [4:0] command_bin;
   logic [3:0] command_receiver;
   logic       command_zero;
   logic       command_clk;
-  logic       fill_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
-      command_gap <= 1'b0;
     end else begin
       command_valid <= swap_go;
-      command_gap <= swap_go;
     end
   end
 
@@ -575,66 +574,79 @@ module engine_ctrl #(
 
   always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_pair <= '0;
+      command_bin <= '0;
       command_receiver <= '0;
       command_zero <= 1'b0;
     end else begin
-      command_pair <= swap_pair;
+      command_bin <= swap_bin;
       command_receiver <= swap_receiver;
       command_zero <= swap_zero;
     end
   end
 
   assign spill_en = command_valid;
-  assign spill_pair = command_pair;
-  assign fill_read = command_valid && !command_zero;
+  assign spill_bin = command_bin;
 
-  // SPILL
-  // Every spill goes to the banks, closing passes too, because the swap no longer runs in bin order.
-  logic spill_clk;
+  // BANK ACCESS OF A COMMAND
+  // One cycle after the command, with the spill data registered, the spill is written to the old
+  // receiver's bank for the bin and the fill read from the other bank, at the next receiver's address.
+  logic       access_valid;
+  logic [4:0] access_bin;
+  logic [3:0] access_receiver;
+  logic       access_zero;
+  logic       access_clk;
+  logic       spill_bank;                       // bank of the old receiver's bin
+  logic       fill_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_write <= 1'b0;
+      access_valid <= 1'b0;
     end else begin
-      bank_write <= command_valid;
+      access_valid <= command_valid;
     end
   end
 
-  clock_gate u_spill_gate (
+  clock_gate u_access_gate (
     .clk     (clk),
     .en      (command_valid),
     .test_en (test_mode),
-    .gclk    (spill_clk)
+    .gclk    (access_clk)
   );
 
-  always_ff @(posedge spill_clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_write_addr <= '0;
+      access_bin <= '0;
+      access_receiver <= '0;
+      access_zero <= 1'b0;
     end else begin
-      bank_write_addr <= {command_receiver, command_pair};
+      access_bin <= command_bin;
+      access_receiver <= command_receiver;
+      access_zero <= command_zero;
     end
   end
 
+  assign spill_bank = access_bin[0] ^ access_receiver[0];
+  assign fill_read = access_valid && !access_zero;
+
   // CLOSE READ
-  // After a closing pass's swap, its pairs are read back from the banks in bin order, one every second
-  // cycle, and the next swap waits until they are all read. The window close takes the bank read data
-  // three cycles after each read.
-  logic [3:0] close_job_receiver;
-  logic       close_job_frame_last;
-  logic [3:0] close_read_pair;
-  logic       close_read;
-  logic       close_gap;
-  logic       close_read_last;
-  logic [2:0] close_stage;
+  // After a closing pass's swap, its bins are read back from the banks a pair at a time in bin order, one
+  // pair every second cycle, and the next swap waits until they are all read. A read is never requested
+  // in a cycle that carries a command's bank access. The window close takes the read data three cycles
+  // after each read.
+  logic [3:0]      close_job_receiver;
+  logic            close_job_frame_last;
+  logic [3:0]      close_read_pair;
+  logic            close_read;
+  logic            close_gap;
+  logic            close_read_last;
+  logic [2:0]      close_stage;
   logic [2:0][3:0] close_stage_pair;
-  logic       close_job_clk;
-  logic       close_stage_clk;
+  logic            close_job_clk;
+  logic            close_stage_clk;
 
   assign close_read = close_pending
                    && !close_gap
-                   && !command_valid
-                   && !bank_write;
+                   && !access_valid;
   assign close_read_last = close_read && close_read_pair == 4'(PAIRS - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -692,13 +704,29 @@ module engine_ctrl #(
   assign close_receiver = close_job_receiver;
   assign close_frame_last = close_job_frame_last;
 
-  // BANK READ
-  assign bank_read = fill_read || close_read;
-  assign bank_read_addr = close_read ? {close_job_receiver, close_read_pair} : {command_receiver + 4'd1, command_pair};
+  // BANK REQUESTS
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (close_read) begin
+        bank_request[bank] = 1'b1;
+        bank_write[bank] = 1'b0;
+        bank_addr[bank] = {close_job_receiver, close_read_pair};
+      end else if (spill_bank == 1'(bank)) begin
+        bank_request[bank] = access_valid;
+        bank_write[bank] = 1'b1;
+        bank_addr[bank] = {access_receiver, access_bin[4:1]};
+      end else begin
+        bank_request[bank] = fill_read;
+        bank_write[bank] = 1'b0;
+        bank_addr[bank] = {access_receiver + 4'd1, access_bin[4:1]};
+      end
+    end
+  end
 
   // FILL
+  // The read data reaches the fill port three cycles after the bank request.
   logic [2:0]      filling_valid;
-  logic [2:0][3:0] filling_pair;
+  logic [2:0][4:0] filling_bin;
   logic            zero_fill;
   logic            filling_clk;
 
@@ -712,21 +740,21 @@ module engine_ctrl #(
   always_ff @(posedge filling_clk or negedge rst_n) begin
     if (!rst_n) begin
       filling_valid <= '0;
-      filling_pair <= '0;
+      filling_bin <= '0;
     end else begin
       filling_valid <= {filling_valid[1:0], fill_read};
-      filling_pair <= {filling_pair[1:0], command_pair};
+      filling_bin <= {filling_bin[1:0], access_bin};
     end
   end
 
   assign zero_fill = command_valid && command_zero;
   assign fill_en = zero_fill || filling_valid[2];
   assign fill_zero = zero_fill;
-  assign fill_pair = zero_fill ? command_pair : filling_pair[2];
+  assign fill_bin = zero_fill ? command_bin : filling_bin[2];
 
   // PASS TAGS
-  // A pair's tag turns with its swap command. A slot that issues in the command's cycle accumulates six
-  // cycles later, after the fill has been written three cycles after the command.
+  // A bin's tag turns with its swap command. A slot that issues in the command's cycle accumulates six
+  // cycles later, after the fill has been written four cycles after the command.
   logic tag_clk;
 
   clock_gate u_tag_gate (
@@ -740,9 +768,9 @@ module engine_ctrl #(
     if (!rst_n) begin
       tag <= '0;
     end else begin
-      for (int k = 0; k < PAIRS; k++) begin
-        if (swap_pair == 4'(k)) begin
-          tag[k] <= !swap_parity;
+      for (int b = 0; b < BINS; b++) begin
+        if (swap_bin == 5'(b)) begin
+          tag[b] <= !swap_parity;
         end
       end
     end
@@ -766,7 +794,7 @@ module engine_ctrl #(
              || waiting_count != '0
              || swap_armed
              || command_valid
-             || bank_write
+             || access_valid
              || close_pending
              || close_stage != '0
              || filling_valid != '0
