@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work from the hand-off sheet and the plan
 alone, by working concrete cases through it. A second reading of the plan added
-the cases R1 to R4, and a review of the later change to the swap order the
-cases R5 to R8. Each row gives the failing case, its severity, the fix that
+the cases R1 to R4, a review of the later change to the swap order the cases R5
+to R8, and a review of the swap of single bins (release 1.2) the cases R9 to
+R17. Each row gives the failing case, its severity, the fix that
 the plan and the specification took, and the test or run that covers it. The
 bench runs are named as in ``design.json``.
 
@@ -162,6 +163,74 @@ bench runs are named as in ``design.json``.
      - minor
      - Stated in the plan and the interface document; ``BINS`` is 24.
      - ``worst_schedule``; ``make bench30``
+   * - R9
+     - A schedule changed between frames leaves bins that the new schedule no
+       longer names with the old first and last slots, so they compete with
+       named bins: 30 bins, frame A names bins 0 to 13 twice, frame B bins 14
+       to 29 twice, stall 30 and 145 cycles a vector.
+     - serious
+     - The records are cleared whenever no frame runs, the only time the
+       schedule can change, and a bit marks a named bin. Stated in the plan;
+       the RTL already cleared them.
+     - No bench run changes the schedule between two frames (listed in the
+       README)
+   * - R10
+     - No swap precedes the first pass after a ``clk`` reset, so the pass could
+       wait forever on its tags or add to stale sums.
+     - serious
+     - None needed: tags reset to the first pass and bins to zero. Stated in
+       the plan.
+     - ``reset_clk``: reset in mid-frame, then a bit-exact frame
+   * - R11
+     - The plan said a bin "goes" both when it is chosen and when its command
+       is registered, one cycle apart, so the bound read one cycle too high
+       or too low.
+     - minor
+     - The plan separates the choice from the command and gives the tag's turn
+       and the first issue against each.
+     - ``make bench-bins``: ``worst_derived`` and ``worst_schedule`` at 24 to
+       30 bins
+   * - R12
+     - The bound's eight slots at 24 bins conflicted with "ceil(BINS/4) slots",
+       and the 27 to 30 bin schedules cannot run on a 24-bin build.
+     - minor
+     - Slots are 1 to 8 at any ``BINS``. The bench is built at every ``BINS``
+       from 24 to 30 for those schedules.
+     - ``make bench-bins``, ``make bench30``
+   * - R13
+     - A bin named in three slots can wrap its 28-bit sums.
+     - minor
+     - None needed: sums are modulo 2^28 in the interface document, and the
+       model wraps the same way. Stated in the plan.
+     - ``twice`` (one bin in two slots)
+   * - R14
+     - No rule for an APB access that meets an engine read of a tone table or
+       the baseline memory.
+     - minor
+     - None needed: the interface document's request table keeps tone tables
+       to APB while no frame runs, and gives the engine the baseline memory
+       first.
+     - ``apb_rules``
+   * - R15
+     - The swap into a frame's first pass runs in the previous frame's order,
+       so the bound does not hold for it.
+     - minor
+     - Stated in the plan: that swap ends while the engine waits for the
+       frame's first block, so no rate is lost.
+     - ``hop`` (frames back to back and after idle)
+   * - R16
+     - The swap after a block's last receiver chooses zero or bank fill for
+       the next block before its strobe, which is wrong if a frame can end in
+       mid-window.
+     - minor
+     - None needed: a frame is a whole number of windows (``CONFIG``). Stated
+       in the plan.
+     - ``long`` (one window of 8 blocks), ``workload`` (2 windows of 2 blocks)
+   * - R17
+     - Release 1.1's bound at 30 bins is 145.5 cycles a vector, not 145.
+     - minor
+     - The plan gives the bound and the measured 145 apart.
+     - run record 17
 
 The swap in order of readiness was reviewed from the plan and interface
 document alone. The review also found sound the pair readiness, the stall
@@ -169,6 +238,15 @@ bound, the fill, spill and tag timing, the bank addresses of the close reads,
 the result order and ``res_tlast``, the one- and eight-slot cases, result
 bursts, the hop monitor's use of closed results, sample overrun and reset in
 mid-frame.
+
+The swap of single bins was reviewed from the hand-off sheet and the plan alone,
+with a cycle model of the plan's four steps. It also found sound the stall bound
+under its own rules (no schedule from a search beat it), one to eight slots
+with every pass closing (62 cycles a pass at one slot and 30 bins), the bank
+and address choice across the wrap from receiver 15 to 0, the absence of bank
+conflicts and of a fill that reads a word before its spill, the order of
+spill, fill and accumulate in the register file, and the budget of 278 cycles a
+pass at 30 bins.
 
 Checked and found sound in the first review: macro sizes and total macro area
 (526,984 um²), the standard-cell estimate against the core at 48%, macro rows,

@@ -183,14 +183,12 @@ arriving while the block before the previous one is still being processed,
 ``STATUS.SAMPLE_OVERRUN`` is set and the results of that frame are not
 defined.
 
-The engine processes a block in at most 16 × (32 × ``S`` + 2 ``P`` + 5)
-cycles, with ``S`` slots, for every legal schedule. At 24 bins that is 4,560
-cycles with eight slots, 142.5 cycles a vector, so every legal schedule keeps
-up with one vector in 144 cycles. The bound holds the rate up to 26 bins. At 27
-to 30 bins with eight slots it is 144.5 or 145.5 cycles a vector: a schedule
-whose last slots name again the pairs of its first slots can miss the rate
-there (145 cycles a vector was measured at 30 bins). The time from a window's
-last sample beat to its ``res_tlast`` adds the close of the last receiver.
+The engine processes a block in at most 4,448 cycles, 139 cycles a vector,
+for every legal schedule at any ``BINS`` from 24 to 30, so it keeps up with one
+vector in 144 cycles. With eight slots each receiver takes 256 cycles of issue
+and a stall of at most 22 cycles between receivers (20 at 24 to 26 bins), and
+fewer slots take less. The time from a window's last sample beat to its
+``res_tlast`` adds the close of the last receiver, about 80 cycles.
 
 Demodulation
 ------------

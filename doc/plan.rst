@@ -31,7 +31,7 @@ Numbers
      - 16 drive, 4 stylus, ``BINS``-20 listen; chosen from the trial
        synthesis (see Size)
    * - Slots a sample
-     - ceil(``BINS``/4), at most 8
+     - 1 to 8 at any ``BINS``, ceil(``BINS``/4) to name every bin once
      - four lanes a slot
    * - Block
      - 32 vectors, 4,608 cycles
@@ -49,7 +49,8 @@ Numbers
 The accumulator width follows from the largest window. A product of two
 10-bit signed numbers lies within ±2^18, and a window holds at most 256 samples,
 so a bin named once in the schedule needs 27 bits. The 28th bit allows a bin to
-be named in two slots.
+be named in two slots. A bin named in more slots can wrap, modulo 2^28 as the
+interface document states.
 
 Data flow
 ---------
@@ -160,24 +161,35 @@ holds. A slot issues only when every valid lane's bin holds the current pass.
 Between passes the swap moves the bins one at a time, each on its own:
 
 1. The swap after a pass starts with its last vector, whether or not the next
-   block has arrived. A bin may go once the last slot that names it has
+   block has arrived. A bin may be chosen once the last slot that names it has
    accumulated in that vector, which is seven cycles after that slot issued.
    Each bin's last slot is recorded from the first vector of every pass, and
-   its first slot from the first pass of a frame.
-2. Every bin goes in every swap, one a cycle. Of the bins that may go, the one
-   whose first slot is earliest goes first (the lowest bin among equals),
-   because the next receiver's first vector needs it first. A bin that no slot
-   names goes only in a cycle in which no named bin may go.
-3. A bin's command reads it through the spill port of its parity. In the next
-   cycle the spill is registered at the pins of the old receiver's bank for
-   the bin, with the old receiver's address, and the fill read at the pins of
-   the other bank, with the next receiver's address. Both banks are accessed
-   in the same cycle, so commands can follow each other in every cycle, and
-   the fill port writes the bin four cycles after its command. In a window's
-   first block the fill writes zeros in the command's cycle and no bank is
-   read.
-4. The bin's tag turns with its command. A slot that issues in the command's
-   cycle accumulates six cycles later, after the fill.
+   its first slot, with a bit that says the bin is named, from the first pass
+   of a frame. The records are cleared whenever no frame runs, which is the
+   only time the schedule can change, so a bin that the new schedule leaves out
+   is seen as not named. A bin that no slot names may be chosen from the first
+   accumulate of the last vector.
+2. Every bin goes in every swap, one chosen a cycle. Of the bins that may be
+   chosen, the one whose first slot is earliest goes first (the lowest bin among
+   equals), because the next receiver's first vector needs it first. A bin that
+   no slot names is chosen only in a cycle in which no named bin may be.
+3. A bin's command is registered in the cycle after it was chosen, and reads
+   the bin through the spill port of its parity. In the next cycle the spill is
+   registered at the pins of the old receiver's bank for the bin, with the old
+   receiver's address, and the fill read at the pins of the other bank, with
+   the next receiver's address. Both banks are accessed in the same cycle, so
+   commands can follow each other in every cycle, and the fill port writes the
+   bin four cycles after its command. In a window's first block the fill writes
+   zeros in the command's cycle and no bank is read. A frame is a whole number
+   of windows, so the swap after a block's last receiver knows from that block
+   whether receiver 0 of the next block starts a window.
+4. The bin's tag turns when it is chosen. A slot that names it issues at the
+   earliest in the command's cycle and accumulates six cycles later, two cycles
+   after the fill.
+
+After a reset of ``clk`` every tag shows the first pass and every bin holds
+zero, which is what the first pass needs, so it starts without a swap. A reset
+of ``pclk`` alone does not reach the engine.
 
 The swap's order follows the schedule, so the window close cannot take the bins
 from the spill ports. After a window's last pass, once the swap's last spill
@@ -190,14 +202,15 @@ to a command, so reads and commands never share a bank cycle. A read-back takes
 
 The stall of the next pass is bounded as follows, with ``S`` slots and ``B``
 named bins (at most ``BINS``). Let slot ``s`` of the last vector issue at cycle
-``T`` + ``s``, so that a bin whose last slot is ``l`` may go from ``T`` + ``l``
-+ 7 on, and slot ``j`` of the next pass's first vector issues at ``T`` + ``S``
-+ ``j`` + ``D_j``, where ``D_j`` is the stall so far. The bins that this slot
-and the slots before it name must have gone by the cycle before. Take the bins
-whose first slot is ``j`` or earlier, and let ``τ`` be the last cycle before
-the last of them goes in which the swap was idle or moved another bin. All of
-them that go after ``τ`` could not go at ``τ``, so their last slot is at least
-``u`` = ``τ`` - ``T`` - 6, and from ``τ`` on they go one a cycle. There are at
+``T`` + ``s``, so that a bin whose last slot is ``l`` may be chosen from ``T`` +
+``l`` + 7 on, and slot ``j`` of the next pass's first vector issues at ``T`` +
+``S`` + ``j`` + ``D_j``, where ``D_j`` is the stall so far. The bins that this
+slot and the slots before it name must have been chosen by the cycle before.
+Take the bins whose first slot is ``j`` or earlier, and let ``τ`` be the last
+cycle before the last of them is chosen in which the swap was idle or chose
+another bin. All of them that are chosen after ``τ`` could not be chosen at
+``τ``, so their last slot is at least ``u`` = ``τ`` - ``T`` - 6, and from ``τ``
+on they are chosen one a cycle. There are at
 most ``4(j + 1)`` of them (they are named in slots 0 to ``j``), at most
 ``4(S - u)`` (they are named again in slots ``u`` to ``S`` - 1) and at most
 ``B``. Hence
@@ -206,7 +219,9 @@ most ``4(j + 1)`` of them (they are named in slots 0 to ``j``), at most
 
 and the stall of a pass, ``D``, is the largest of these over ``u`` and ``j``
 from 0 to ``S`` - 1. Slots of later vectors never wait, since every named bin
-has gone by then.
+has gone by then. The bound holds between the passes of a frame. The swap into
+a frame's first pass runs in the order of the frame before, so it can take
+longer, but it ends while the engine waits for the frame's first block.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +247,8 @@ has gone by then.
      - 278
      - 139
 
-The bound is reached by these schedules, which the testbench runs:
+The bound is reached by these schedules. The testbench runs them on the RTL
+built at every ``BINS`` from 24 to 30, with eight slots:
 
 * ``(2, 5)``: slots 0 and 1 name eight bins, slots 2 to 5 name 16 others once,
   and slots 6 and 7 name the first eight again in reverse order. Nothing may go
@@ -259,8 +275,8 @@ Release 1.1 moved bins ``2k`` and ``2k+1`` together, with even bins in BANK0
 and odd bins in BANK1, one pair every second cycle. A pair could go only when
 both bins were done and was needed when either was first named, so a schedule
 whose first slots name one bin of every pair and whose last slots name the
-other stalled each pass by up to ``2P + 5`` cycles, 145 cycles a vector at 30
-bins (run record 17). Moving bins one at a time in the same banks would not have
+other stalled each pass by up to ``2P + 5`` cycles, a bound of 145.5 cycles a
+vector at 30 bins, and 145 was measured (run record 17). Moving bins one at a time in the same banks would not have
 been enough: a schedule that names only even bins leaves all the work to
 BANK0, one bin every second cycle. With the bank chosen by ``b[0]`` and
 ``r[0]``, every bin's two accesses fall in different banks in one cycle,
