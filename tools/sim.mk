@@ -7,7 +7,8 @@ BENCH_THREADS ?= 2
 
 # One run for each test:case pair.
 BENCH_RUNS := workload:workload long:long saturate:saturate hop:hop twice:twice idle_start:idle_start \
-	overflow:hop reset_clk:short reset_pclk:short apb_rules:short hop_edge:hop_edge worst_schedule:worst_schedule
+	overflow:hop reset_clk:short reset_pclk:short apb_rules:short hop_edge:hop_edge worst_schedule:worst_schedule \
+	worst_schedule:worst_derived
 
 # The kit's own models stand in for the cells and SRAM macros that the RTL instantiates.
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,11 +21,14 @@ BENCH_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 BENCH_BINARY := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
 
 # Runs every pair of $(3) with the command in $(1) and passes when each log's last verdict is BENCH PASS.
+# The sign-off's twelve runs are the pairs of design.json; the pairs after them run only here.
 bench_runs = failed=0; \
 	for run in $(3); do \
 		test=$${run%%:*}; \
 		case=$${run\#*:}; \
-		log=$(BENCH_BUILD)/$(2)_$$test.log; \
+		name=$$test; \
+		if [ "$$case" != "$$test" ]; then name=$$test-$$case; fi; \
+		log=$(BENCH_BUILD)/$(2)_$$name.log; \
 		start=$$(date +%s.%N); \
 		$(1) +test=$$test +case=$$case +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
@@ -54,27 +58,43 @@ bench_four_state:
 		--top $(BENCH_TOP) --timescale 1ns/1ps -nospecify \
 		$(addprefix -v ,$(BENCH_MODELS)) $(RTL_SOURCES) $(BENCH_SOURCES),poppy,$(BENCH_RUNS))
 
-# AT 30 BINS
-# The top's default BINS is raised in a copy, because the bench passes no parameter, and the cases are made for
-# 30 bins. Both stay in the build folder.
-BENCH30_BUILD := $(BENCH_BUILD)/bins30
-BENCH30_BINARY := $(BENCH30_BUILD)/verilator/$(BENCH_TOP)
+# AT OTHER BIN COUNTS
+# The top's default BINS is changed in a copy, because the bench passes no parameter, and the cases are made
+# for that count. Both stay in the build folder. bench30 runs every pair at 30 bins; bench-bins runs the
+# sustained runs at every accepted count.
+BENCH_BINS_RUNS := workload:workload worst_schedule:worst_schedule worst_schedule:worst_derived
 
-$(BENCH30_BUILD)/demod.sv: rtl/demod.sv
+$(BENCH_BUILD)/bins%/demod.sv: rtl/demod.sv
 	mkdir -p $(@D)
-	sed 's/^  parameter int BINS = 24$$/  parameter int BINS = 30/' $< > $@.new
-	grep -q '^  parameter int BINS = 30$$' $@.new
+	sed 's/^  parameter int BINS = 24$$/  parameter int BINS = $*/' $< > $@.new
+	grep -q '^  parameter int BINS = $*$$' $@.new
 	mv $@.new $@
 
-$(BENCH30_BUILD)/cases.log: model/make_cases.py model/demod_model.py
+$(BENCH_BUILD)/bins%/cases.log: model/make_cases.py model/demod_model.py
 	mkdir -p $(@D)
-	python3 model/make_cases.py --bins 30 --out $(BENCH30_BUILD)/cases > $@ || (cat $@; rm $@; false)
+	python3 model/make_cases.py --bins $* --out $(@D)/cases > $@ || (cat $@; rm $@; false)
 
-$(BENCH30_BINARY): $(filter-out rtl/demod.sv,$(RTL_SOURCES)) $(BENCH30_BUILD)/demod.sv $(BENCH_SOURCES)
+$(BENCH_BUILD)/bins%/verilator/$(BENCH_TOP): $(filter-out rtl/demod.sv,$(RTL_SOURCES)) $(BENCH_BUILD)/bins%/demod.sv \
+		$(BENCH_SOURCES)
 	verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --timescale 1ns/1ps \
-		--top-module $(BENCH_TOP) -Mdir $(BENCH30_BUILD)/verilator -o $(BENCH_TOP) \
-		$(addprefix -v ,$(BENCH_MODELS)) $^ > $(BENCH30_BUILD)/verilator.log 2>&1 \
-		|| (grep -E '^%Error' $(BENCH30_BUILD)/verilator.log; false)
+		--top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) \
+		$(addprefix -v ,$(BENCH_MODELS)) $^ > $(@D).log 2>&1 \
+		|| (grep -E '^%Error' $(@D).log; false)
 
-bench30: $(BENCH30_BINARY) $(BENCH30_BUILD)/cases.log
-	@$(call bench_runs,$(BENCH30_BINARY) +case_dir=$(BENCH30_BUILD)/cases,bins30/verilator,$(BENCH_RUNS))
+.PRECIOUS: $(BENCH_BUILD)/bins%/demod.sv $(BENCH_BUILD)/bins%/cases.log $(BENCH_BUILD)/bins%/verilator/$(BENCH_TOP)
+
+bench30: $(BENCH_BUILD)/bins30/verilator/$(BENCH_TOP) $(BENCH_BUILD)/bins30/cases.log
+	@$(call bench_runs,$< +case_dir=$(BENCH_BUILD)/bins30/cases,bins30/verilator,$(BENCH_RUNS))
+
+BENCH_BIN_COUNTS := 24 25 26 27 28 29 30
+
+.PHONY: bench-bins
+bench-bins: $(foreach bins,$(BENCH_BIN_COUNTS),$(BENCH_BUILD)/bins$(bins)/verilator/$(BENCH_TOP) \
+		$(BENCH_BUILD)/bins$(bins)/cases.log)
+	@failed=0; \
+	for bins in $(BENCH_BIN_COUNTS); do \
+		echo "BINS $$bins"; \
+		($(call bench_runs,$(BENCH_BUILD)/bins$$bins/verilator/$(BENCH_TOP) +case_dir=$(BENCH_BUILD)/bins$$bins/cases,bins$$bins/verilator,$(BENCH_BINS_RUNS))) \
+			|| failed=1; \
+	done; \
+	exit $$failed
