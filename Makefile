@@ -211,7 +211,7 @@ signoff: gds netlist views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF)' $(LOGS)/signoff.log; exit $$status
 	$(MAKE) check CHECK_STAGE=8_placed
-	$(MAKE) scan-sim four-state power-ratio
+	$(MAKE) scan-sim four-state power-ratio bench30
 
 clean:
 	rm -rf $(BUILD)/synth $(LAYOUT) $(SUMS) $(LOGS) $(REPORTS) $(FINAL) $(BUILD)/equiv $(BUILD)/placed.png \
