@@ -29,6 +29,15 @@ proc read_corner_parasitics {} {
         }
         read_spef -corner $corner $corner_spef
     }
+
+    # Port delays count from the register nearest the mean clock arrival, which the sign-off picks on the
+    # extracted wires. Picked on the estimated wires, it was a pclk register 0.1 ns late at the fast corner,
+    # which hid a hold slack of 0.012 ns on the APB inputs. The loads in the constraints then need the
+    # parasitics again.
+    read_constraints $::func_sdc
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join $::build_dir layout eco_$corner.spef]
+    }
 }
 
 read_corner_parasitics
