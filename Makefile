@@ -199,7 +199,7 @@ ci-signoff:
 		> $(LOGS)/signoff_ci.log 2>&1 || (tail -40 $(LOGS)/signoff_ci.log; false)
 	@grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(LOGS)/signoff_ci.log
 
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-flow bench
 
 # SIGN-OFF
 # Every result from the sources: the flow to GDS, the whole sign-off and the project's own checks.
