@@ -11,6 +11,8 @@ module demod_tb;
   localparam int WINDOW_DEPTH = 2048;
   localparam int PACKET_DEPTH = 256;
   localparam int OUTCOMES     = 3;
+  localparam int BURST_DEPTH  = 1024;
+  localparam int CLOSE_DEPTH  = 1024;
 
   // ITEM KINDS
   localparam logic [7:0] WRITE         = 8'h01;
@@ -147,6 +149,9 @@ module demod_tb;
   longint      worst_latency = 0;
   int          hop_index = 0;
   longint      hop_cycle [0:HOP_DEPTH-1];
+  longint      burst_start [0:BURST_DEPTH-1]; // clk edge at which each receiver's first result beat is offered
+  int          burst_count = 0;
+  bit          beat_offered = 1'b0;           // the beat on the stream was offered at an earlier edge
 
   // STREAM CONSUMER
   int          ready_mode = READY_ALWAYS;
@@ -170,6 +175,15 @@ module demod_tb;
   longint      apb_done_ps = 0;               // pclk edge at which the last transfer completed
   int          timed_transfers = 0;
   bit          engine_running = 1'b0;         // a frame holds the root gate open
+  longint      timed_seen_ps = 0;             // edge C of the last timed transfer
+  bit          timed_late = 1'b0;             // it completed later than it would have without waiting
+
+  // BASELINE ACCESSES DURING CLOSES
+  localparam int CLOSE_SPAN = 16;             // clk cycles either side of a receiver's first result beat
+  longint      close_seen [0:CLOSE_DEPTH-1];  // edge C of each access
+  bit          close_waited [0:CLOSE_DEPTH-1];
+  int          close_count = 0;
+  bit          close_sampled [0:2*CLOSE_SPAN];
 
   // CLOCKS
   initial begin
@@ -530,6 +544,8 @@ module demod_tb;
     expected = completion_edge(answer_edge(start, edges));
     latest   = completion_edge(answer_edge(start, edges + wait_limit));
     apb_phases(write, address, data, read_data, error, completed);
+    timed_seen_ps = clk_after(start, 2);
+    timed_late    = apb_done_ps > expected;
     if (apb_done_ps < expected || apb_done_ps > latest)
       fail($sformatf("%s %h completed at %0d ps, %0d pclk cycles after the specified edge",
                      write ? string'("write to") : string'("read of"), address, apb_done_ps,
@@ -893,6 +909,11 @@ module demod_tb;
   endfunction
 
   always @(posedge clk) begin
+    if (armed && res_tvalid && !beat_offered && packet_length % receiver_beats == 0 && burst_count < BURST_DEPTH) begin
+      burst_start[burst_count] = now_ps();
+      burst_count++;
+    end
+    beat_offered = armed && res_tvalid && !res_tready;
     if (armed && res_tvalid && res_tready)
       take_result(res_tdata, res_tlast);
     if (armed && hop_valid) begin
@@ -1435,16 +1456,23 @@ module demod_tb;
     write_register(CTRL, 32'h1);
 
     // BASELINE READS DURING CLOSES
-    // Back to back until three windows have closed. Each may wait while a close reads the baselines.
+    // Until the last window has closed. Each may wait while a close reads the baselines. Near a close an
+    // access is held back to an offset from the close that no access has had yet; elsewhere they run back
+    // to back.
     engine_running = 1'b1;
-    while (expected_window < 3) begin
+    foreach (close_sampled[index])
+      close_sampled[index] = 1'b0;
+    while (expected_window < window_count) begin
+      aim_at_close();
       baseline_word = BASELINE + 13'(4 * ((37 * timed_transfers) % 256));
       timed_transfer(1'b0, baseline_word, 32'h0, saved, error, BASELINE_WAIT);
       if (error || saved !== shadow_of(baseline_word))
         fail($sformatf("read of %h during a frame gave %h (pslverr %b), expected %h", baseline_word, saved,
                        error, shadow_of(baseline_word)));
+      note_close_access(timed_seen_ps, timed_late);
     end
     engine_running = 1'b0;
+    check_close_waits();
 
     wait_case_end();
     apply_final();
@@ -1454,6 +1482,107 @@ module demod_tb;
     for (int lane = 0; lane < 4; lane++)
       check_register(TONE + 13'(lane * 1024 + 20), shadow_of(TONE + 13'(lane * 1024 + 20)));
   endtask
+
+  // BASELINE WAITS AGAINST THE CLOSES
+  // An access waits only while a close reads the baselines of one receiver's drive bins, which takes at most
+  // 16 clk cycles. Counted from the edge at which each receiver's first result beat is offered, the edges C
+  // of the accesses that waited must therefore form one run of at most 16 edges, and every access between
+  // the first and the last of them must have waited.
+
+  // Offset in clk cycles from the nearest receiver's first result beat, or CLOSE_SPAN + 1 if none is near.
+  function automatic int close_offset(input longint seen);
+    longint distance;
+    longint best = longint'(CLOSE_SPAN + 1) * clk_step;
+    for (int burst = 0; burst < burst_count; burst++) begin
+      distance = seen - burst_start[burst];
+      if ((distance < 0 ? -distance : distance) < (best < 0 ? -best : best))
+        best = distance;
+    end
+    return int'(best / clk_step);
+  endfunction
+
+  function automatic void note_close_access(input longint seen, input bit waited);
+    if (close_count < CLOSE_DEPTH) begin
+      close_seen[close_count]   = seen;
+      close_waited[close_count] = waited;
+      close_count++;
+    end
+  endfunction
+
+  // A burst can be offered after the access near it has completed, so the last few accesses are placed again.
+  function automatic void mark_close_offsets(input int from);
+    int offset;
+    for (int access = from < 0 ? 0 : from; access < close_count; access++) begin
+      offset = close_offset(close_seen[access]);
+      if (offset >= -CLOSE_SPAN && offset <= CLOSE_SPAN)
+        close_sampled[offset + CLOSE_SPAN] = 1'b1;
+    end
+  endfunction
+
+  // Waits until the falling pclk edge before the setup phase that puts the next access's edge C at an offset
+  // from the next receiver's first beat that no access has had yet. The next burst is predicted from the
+  // last two; at the end of a window there is none, and the access goes at once.
+  task automatic aim_at_close();
+    longint gap;
+    longint next_burst;
+    longint start;
+    int     offset;
+
+    mark_close_offsets(close_count - 4);
+    if (burst_count < 2)
+      return;
+    gap = burst_start[burst_count - 1] - burst_start[burst_count - 2];
+    if (gap > longint'(VECTOR_CYCLES) * clk_step)
+      return;
+    next_burst = burst_start[burst_count - 1] + gap;
+    start = pclk_after(now_ps(), 2);
+    if (start < apb_start_ps)
+      start = apb_start_ps;
+    for (; clk_after(start, 2) <= next_burst + longint'(CLOSE_SPAN) * clk_step; start += pclk_step) begin
+      offset = int'((clk_after(start, 2) - next_burst) / clk_step);
+      if (offset >= -CLOSE_SPAN && !close_sampled[offset + CLOSE_SPAN]) begin
+        wait_pclk_fall(start - pclk_step - pclk_step / 2);
+        return;
+      end
+    end
+  endtask
+
+  function automatic void check_close_waits();
+    bit    waited [0:2*CLOSE_SPAN];
+    int    offset;
+    int    first = CLOSE_SPAN + 1;
+    int    last = -CLOSE_SPAN - 1;
+    string line = "";
+
+    foreach (waited[index])
+      waited[index] = 1'b0;
+    mark_close_offsets(0);
+    for (int access = 0; access < close_count; access++) begin
+      offset = close_offset(close_seen[access]);
+      if (offset >= -CLOSE_SPAN && offset <= CLOSE_SPAN && close_waited[access]) begin
+        waited[offset + CLOSE_SPAN] = 1'b1;
+        if (offset < first)
+          first = offset;
+        if (offset > last)
+          last = offset;
+      end
+    end
+    foreach (close_sampled[index])
+      line = {line, !close_sampled[index] ? "." : waited[index] ? "w" : "-"};
+    $display("baseline accesses from %0d to %0d cycles around a close's first beat: %s", -CLOSE_SPAN, CLOSE_SPAN, line);
+
+    if (first > last)
+      fail("no baseline access met a close");
+    else if (last - first + 1 > BASELINE_WAIT)
+      fail($sformatf("baseline accesses waited from %0d to %0d cycles around a close, more than %0d",
+                     first, last, BASELINE_WAIT));
+    for (int index = 0; index <= 2 * CLOSE_SPAN; index++) begin
+      if (!close_sampled[index])
+        fail($sformatf("no baseline access %0d cycles around a close", index - CLOSE_SPAN));
+      else if (index - CLOSE_SPAN > first && index - CLOSE_SPAN < last && !waited[index])
+        fail($sformatf("a baseline access %0d cycles around a close did not wait", index - CLOSE_SPAN));
+    end
+  endfunction
 
   // Pulses rst_n alone and loads the registers again. The tone tables and baselines must survive.
   task automatic restart_clk_domain();
