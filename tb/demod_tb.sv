@@ -53,6 +53,8 @@ module demod_tb;
   localparam int READY_GENTLE = 1;
   localparam int READY_RULE   = 2;
   localparam int READY_STALL  = 3;
+  localparam int READY_DRAIN  = 4;
+  localparam int READY_PULSE  = 5;
 
   localparam int VECTOR_CYCLES = 144;
   localparam int ANSWER_REGISTER = 4;         // clk edges from a request seen to its answer, engine clock stopped
@@ -152,11 +154,13 @@ module demod_tb;
   longint      burst_start [0:BURST_DEPTH-1]; // clk edge at which each receiver's first result beat is offered
   int          burst_count = 0;
   bit          beat_offered = 1'b0;           // the beat on the stream was offered at an earlier edge
+  longint      beat_taken_ps = -1;            // clk edge at which the last result beat was taken
 
   // STREAM CONSUMER
   int          ready_mode = READY_ALWAYS;
   int          ready_count = 0;
   int          rule_period = 32;
+  longint      pulse_edge = -1;               // the one rising clk edge at which a pulse takes a beat
 
   // BACKGROUND TRANSFER
   bit          apb_abort = 1'b0;
@@ -805,6 +809,8 @@ module demod_tb;
       READY_GENTLE: res_tready = ready_count % 5 >= 2;
       READY_RULE:   res_tready = ready_count % rule_period >= rule_period - receiver_beats;
       READY_STALL:  res_tready = 1'b0;
+      READY_DRAIN:  res_tready = packet_length < window_beats - 1;
+      READY_PULSE:  res_tready = now_ps() + clk_step / 2 == pulse_edge;
       default:      res_tready = 1'b1;
     endcase
     ready_count++;
@@ -914,8 +920,10 @@ module demod_tb;
       burst_count++;
     end
     beat_offered = armed && res_tvalid && !res_tready;
-    if (armed && res_tvalid && res_tready)
+    if (armed && res_tvalid && res_tready) begin
+      beat_taken_ps = now_ps();
       take_result(res_tdata, res_tlast);
+    end
     if (armed && hop_valid) begin
       if (hop_index < HOP_DEPTH)
         hop_cycle[hop_index] = cycle;
@@ -1132,6 +1140,45 @@ module demod_tb;
     timed_read(FRAMES, 32'h1);
   endtask
 
+  // LAST RESULT BEAT
+  // The stream holds the last receiver's beats of the window until its frame has ended, and a table read
+  // meanwhile finds the engine clock running. The beats are then taken down to the last one, which is taken
+  // at edge A = C - shift for a table read whose edge C is known in advance. The root gate passes A + 1, so
+  // with shift 0 the read is answered at C + 7, and with shift 1 at C + 8. Table reads are used because with
+  // pclk at a third of clk a register read completes at the same pclk edge with either answer.
+  task automatic check_last_beat(input int window, input int shift);
+    logic [12:0] tone_word = TONE + 13'(1024 * (window % 4) + 4 * (16 * window + shift));
+    longint saved_gate = gate_last_ps;
+    longint start;
+    longint taken;
+
+    wait (windows_sent > window && packet_length >= 15 * receiver_beats);
+    ready_mode = READY_STALL;
+    wait_frames_ended();
+
+    gate_last_ps = clk_after(now_ps(), 1000);
+    repeat (3) @(negedge pclk);
+    timed_read(tone_word, shadow_of(tone_word));
+    gate_last_ps = saved_gate;
+
+    ready_mode = READY_DRAIN;
+    wait (packet_length == window_beats - 1);
+    @(negedge pclk);
+    start = pclk_after(now_ps(), 2);
+    if (start < apb_start_ps)
+      start = apb_start_ps;
+    taken        = clk_after(start, 2) - longint'(shift) * clk_step;
+    pulse_edge   = taken;
+    ready_mode   = READY_PULSE;
+    gate_last_ps = taken + clk_step;
+    wait_pclk_fall(start - pclk_step - pclk_step / 2);
+    timed_read(tone_word + 13'd4, shadow_of(tone_word + 13'd4));
+    if (beat_taken_ps != taken || packet_length != 0)
+      fail($sformatf("window %0d: last beat taken at %0d ps, the read's edge C at %0d ps", window, beat_taken_ps,
+                     timed_seen_ps));
+    ready_mode = READY_ALWAYS;
+  endtask
+
   task automatic run_overflow();
     logic [31:0] status;
     int          dropped_windows = 0;
@@ -1167,6 +1214,10 @@ module demod_tb;
     wait (windows_sent >= 3);
     repeat (2000) @(posedge clk);
     ready_mode = READY_ALWAYS;
+
+    // ENGINE CLOCK AFTER THE LAST BEAT
+    check_last_beat(3, 0);
+    check_last_beat(4, 1);
     wait_case_end();
 
     // OUTCOME
