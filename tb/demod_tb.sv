@@ -132,6 +132,8 @@ module demod_tb;
   int          items_sent = 0;
   int          windows_sent = 0;
   longint      window_last_sample [0:WINDOW_DEPTH-1];
+  longint      window_last_ps [0:WINDOW_DEPTH-1];   // clk edge that takes each window's last beat
+  int          frame_aim = -1;                // offset in clk cycles from the next frame's last beat to be probed
   int          inject_strobe_beat = -1;
   bit          strobe_injected = 1'b0;
   int          beat_limit = 0;
@@ -188,6 +190,14 @@ module demod_tb;
   bit          close_waited [0:CLOSE_DEPTH-1];
   int          close_count = 0;
   bit          close_sampled [0:2*CLOSE_SPAN];
+
+  // READS AT FRAME ENDS
+  localparam int FRAME_SPAN = 20000;
+  int          frame_low = 0;                 // the hop step ends between these offsets from the last beat
+  int          frame_high = FRAME_SPAN;
+  int          gate_offsets [0:WINDOW_DEPTH-1];
+  int          gate_answers [0:WINDOW_DEPTH-1];
+  int          gate_reads = 0;
 
   // CLOCKS
   initial begin
@@ -745,6 +755,12 @@ module demod_tb;
       if (vector_beat == 0)
         while (cycle < slot_start && !samples_abort)
           @(negedge clk);
+      if (vector_beat == 0 && frame_aim >= 0 && item[40] && !collecting && shadow_of(CTRL)[0]) begin
+        slot_start += aim_delay(slot_start, frame_aim);
+        frame_aim = -1;
+        while (cycle < slot_start && !samples_abort)
+          @(negedge clk);
+      end
       if (samples_abort)
         break;
       if (index == edge_item)
@@ -771,6 +787,7 @@ module demod_tb;
       if (collecting) begin
         if (frame_beat % window_length == window_length - 1 && windows_sent < WINDOW_DEPTH) begin
           window_last_sample[windows_sent] = cycle;
+          window_last_ps[windows_sent]     = clk_after(now_ps(), 1);
           windows_sent++;
         end
         frame_beat++;
@@ -794,6 +811,22 @@ module demod_tb;
     smp_data     = '0;
     samples_done = 1'b1;
   endtask
+
+  // Cycles to delay a frame that starts at the given cycle, so that a read can see its request exactly the
+  // given number of clk cycles after the frame's last beat. The frame's vectors come one a slot.
+  function automatic int aim_delay(input longint start_cycle, input int offset);
+    int     vectors = 32 * (config_field(0, 3) + 1) * (config_field(4, 4) + 1);
+    longint target;
+    longint start;
+
+    for (int delay = 0; delay < 6; delay++) begin
+      target = clk_origin + (start_cycle + delay + longint'(VECTOR_CYCLES) * (vectors - 1) + 3 + offset) * clk_step;
+      start  = pclk_after(target - 2 * clk_step - 1, 1);
+      if (start < target - clk_step)
+        return delay;
+    end
+    return 0;
+  endfunction
 
   task automatic start_samples();
     samples_abort = 1'b0;
@@ -1089,6 +1122,8 @@ module demod_tb;
     apply_setup(1'b0);
     ready_mode = sustained ? READY_ALWAYS : READY_GENTLE;
     start_samples();
+    if (test_name == "hop")
+      check_frame_ends();
     wait_case_end();
     apply_final();
     check_case_end();
@@ -1138,6 +1173,131 @@ module demod_tb;
     for (int lane = 0; lane < 4; lane++)
       timed_read(TONE + 13'(1024 * lane + 4 * (200 + lane)), shadow_of(TONE + 13'(1024 * lane + 4 * (200 + lane))));
     timed_read(FRAMES, 32'h1);
+  endtask
+
+  // FRAME END
+  // Every frame of the case is one window of the same length, so its hop step ends at edge F, a fixed number
+  // f of clk cycles after the frame's last sample beat. One read is placed around the end of each frame, at
+  // an offset c of its edge C from the frame's last beat. The interface does not say at which edge a read
+  // samples a register. The bench takes the state after edge C + 1, the edge at which the clk side takes
+  // the request while the engine clock runs, so the frame has ended (FRAMES counts it, a table read is not
+  // refused) exactly when f <= c + 1. While the next frame runs FRAMES is read. Otherwise a tone table word
+  // is read, which also shows the root gate: it is answered at C + 7 if the gate passed C + 1 (c <= f) and
+  // at C + 8 if not. The reads first find f and then fall at c = f and c = f + 1. A frame that follows an
+  // idle is delayed by up to two cycles to put C on the wanted edge.
+  function automatic bit gate_read_at(input int offset);
+    for (int read = 0; read < gate_reads; read++)
+      if (gate_offsets[read] == offset)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Halves the range of f while it is open, then reads at f, f + 1, f - 1 and f - 2 in turn.
+  function automatic int frame_target();
+    if (frame_low < frame_high)
+      return (frame_low + frame_high) / 2 - 1;
+    if (!gate_read_at(frame_low))
+      return frame_low;
+    if (!gate_read_at(frame_low + 1))
+      return frame_low + 1;
+    return gate_read_at(frame_low - 1) ? frame_low - 2 : frame_low - 1;
+  endfunction
+
+  task automatic check_frame_ends();
+    int          frame_vectors = 32 * (config_field(0, 3) + 1);
+    int          offset;
+    int          item = 0;
+    int          beats;
+    bit          idle_after [0:WINDOW_DEPTH-1];
+    bit          ended;
+    bit          error;
+    bit          completed;
+    logic [31:0] data;
+    logic [12:0] address;
+    longint      start;
+    longint      seen;
+    string       line = "";
+
+    if (config_field(4, 4) != 0 || window_count > WINDOW_DEPTH) begin
+      fail("the frame end check needs frames of one window");
+      return;
+    end
+    for (int frame = 0; frame < window_count; frame++) begin
+      beats = 0;
+      while (item < beat_count && beats < 4 * frame_vectors) begin
+        if (beat_items[item][47:44] != IDLE)
+          beats++;
+        item++;
+      end
+      idle_after[frame] = item >= beat_count || beat_items[item][47:44] == IDLE;
+    end
+
+    for (int frame = 0; frame < window_count; frame++) begin
+      wait (windows_sent > frame);
+
+      // The first frame end is found by reads back to back, each later one by a single read.
+      do begin
+        @(negedge pclk);
+        start = pclk_after(now_ps(), 2);
+        if (start < apb_start_ps)
+          start = apb_start_ps;
+        if (frame > 0)
+          while (clk_after(start, 2) < window_last_ps[frame] + longint'(frame_target()) * clk_step)
+            start += pclk_step;
+        wait_pclk_fall(start - pclk_step - pclk_step / 2);
+        seen    = clk_after(start, 2);
+        offset  = int'((seen - window_last_ps[frame]) / clk_step);
+        address = idle_after[frame] ? TONE + 13'(1024 * (frame % 4) + 4 * (100 + frame)) : FRAMES;
+        apb_phases(1'b0, address, 32'h0, data, error, completed);
+
+        // ANSWER
+        if (address == FRAMES) begin
+          ended = data == 32'(frame + 1);
+          if (error || (!ended && data != 32'(frame)))
+            fail($sformatf("FRAMES read %0d cycles after frame %0d gave %h (pslverr %b)", offset, frame, data, error));
+          else if (apb_done_ps != completion_edge(clk_after(seen, 3)))
+            fail($sformatf("FRAMES read %0d cycles after frame %0d completed off its edge", offset, frame));
+        end else begin
+          ended = !error;
+          if (error && apb_done_ps != completion_edge(clk_after(seen, 3)))
+            fail($sformatf("refused read %0d cycles after frame %0d completed off its edge", offset, frame));
+          else if (!error && data !== shadow_of(address))
+            fail($sformatf("read of %h after frame %0d gave %h, expected %h", address, frame, data, shadow_of(address)));
+          else if (!error && apb_done_ps != completion_edge(clk_after(seen, 7))
+                          && apb_done_ps != completion_edge(clk_after(seen, 8)))
+            fail($sformatf("table read %0d cycles after frame %0d completed off both edges", offset, frame));
+          else if (!error && gate_reads < WINDOW_DEPTH) begin
+            gate_offsets[gate_reads] = offset;
+            gate_answers[gate_reads] = apb_done_ps == completion_edge(clk_after(seen, 7)) ? 7 : 8;
+            gate_reads++;
+          end
+        end
+        if (ended && offset + 1 < frame_high)
+          frame_high = offset + 1;
+        else if (!ended && offset + 2 > frame_low)
+          frame_low = offset + 2;
+        line = {line, $sformatf(" %0d:%0d%s", frame, offset, ended ? "+" : "-")};
+      end while (frame == 0 && !ended && offset < FRAME_SPAN);
+
+      // The next frame is delayed to its edge only if it has not started yet.
+      if (frames_started == frame + 1)
+        frame_aim = frame_target();
+    end
+    frame_aim = -1;
+    $display("frame end reads, frame:offset and ended:%s", line);
+
+    // ROOT GATE AT THE FRAME END
+    if (frame_low != frame_high) begin
+      fail($sformatf("frame end found only between %0d and %0d cycles after the last beat", frame_low, frame_high));
+      return;
+    end
+    $display("hop step ends %0d cycles after a frame's last beat", frame_low);
+    for (int read = 0; read < gate_reads; read++)
+      if (gate_answers[read] != (gate_offsets[read] <= frame_low ? 7 : 8))
+        fail($sformatf("table read %0d cycles after a frame's last beat answered at C + %0d, the hop step ended at %0d",
+                       gate_offsets[read], gate_answers[read], frame_low));
+    if (!gate_read_at(frame_low) || !gate_read_at(frame_low + 1))
+      fail("no table read at the frame end and one cycle after it");
   endtask
 
   // LAST RESULT BEAT
