@@ -1037,11 +1037,14 @@ module demod_tb;
   // RELEASE OF RST_N
   // An access one pclk cycle before the first one that the clk side can take must be refused, and one in
   // that cycle taken. rst_n rises at three phases of clk against pclk in turn, so that in one of them a
-  // release one clk cycle early would also move the first access.
+  // release one clk cycle early would also move the first access. A table read in that cycle shows the
+  // root gate closed, as nothing has run since the reset.
   task automatic check_clk_release();
     logic [31:0] data;
     logic [31:0] value;
     logic [12:0] address;
+    logic [12:0] table_word = TONE + 13'(1024 * 2 + 4 * 77);
+    bit          table_read;
     bit          error;
     bit          completed;
     longint      rise;
@@ -1049,10 +1052,12 @@ module demod_tb;
     longint      access;
     longint      expected;
 
+    write_register(table_word, 32'h0155_02AA);
     for (int phase = 0; phase < 3; phase++) begin
-      for (int early = 0; early < 2; early++) begin
-        address = THRESH + 13'(8 * phase + 4 * early);
-        value   = 32'h0005_0000 | 32'(address);
+      for (int early = 0; early < 3; early++) begin
+        table_read = early == 2;
+        address    = table_read ? table_word : THRESH + 13'(8 * phase + 4 * early);
+        value      = table_read ? shadow_of(table_word) : 32'h0005_0000 | 32'(address);
         @(negedge clk);
         rst_n = 1'b0;
         repeat (10) @(negedge clk);
@@ -1065,14 +1070,17 @@ module demod_tb;
         wait_pclk_fall(access - pclk_step - pclk_step / 2);
         apb_start_ps = access;
         gate_last_ps = -1;
-        expected = early == 1 ? pclk_after(access, 1) : completion_edge(answer_edge(access, ANSWER_REGISTER));
-        apb_phases(1'b1, address, value, data, error, completed);
-        if (error != early[0])
+        expected = early == 1 ? pclk_after(access, 1)
+                 : completion_edge(answer_edge(access, table_read ? ANSWER_MEMORY : ANSWER_REGISTER));
+        apb_phases(!table_read, address, value, data, error, completed);
+        if (error != (early == 1))
           fail($sformatf("access %0d pclk cycles after rst_n rose %s", (access - rise) / pclk_step,
                          error ? string'("refused") : string'("taken")));
+        else if (table_read && data !== value)
+          fail($sformatf("first read after rst_n of %h gave %h, expected %h", address, data, value));
         if (apb_done_ps != expected)
-          fail($sformatf("access after rst_n completed %0d pclk cycles after the specified edge",
-                         (apb_done_ps - expected) / pclk_step));
+          fail($sformatf("%s after rst_n completed %0d pclk cycles after the specified edge",
+                         table_read ? string'("table read") : string'("access"), (apb_done_ps - expected) / pclk_step));
         if (early == 1)
           apb_start_ps = 0;
         timed_read(address, early == 1 ? 32'hFFFF_FFFF : value);
@@ -1083,10 +1091,13 @@ module demod_tb;
 
   // RELEASE OF PRESETN
   // An access phase that begins before the slave can start it waits, so accesses two cycles early, one
-  // cycle early and in time all start at the same pclk edge.
+  // cycle early and in time all start at the same pclk edge. A table read in time shows the root gate
+  // closed.
   task automatic check_pclk_release();
     logic [12:0] address;
+    logic [12:0] table_word = TONE + 13'(1024 * 3 + 4 * 78);
 
+    write_register(table_word, 32'h02AA_0155);
     for (int early = 2; early >= 0; early--) begin
       address = THRESH + 13'(4 * early);
       @(negedge pclk);
@@ -1100,6 +1111,15 @@ module demod_tb;
       timed_read(address, 32'h0006_0000 | 32'(address));
       timed_write(address, 32'hFFFF_FFFF);
     end
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    apb_start_ps = pclk_after(now_ps(), 7);
+    gate_last_ps = -1;
+    wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
+    timed_read(table_word, shadow_of(table_word));
   endtask
 
   // A beat that starts no frame, taken at the given rising clk edge.
@@ -1414,6 +1434,8 @@ module demod_tb;
     logic [31:0] data;
     bit          error;
     bit          completed;
+    longint      rise;
+    longint      access;
 
     check_clk_release();
     check_info();
@@ -1439,11 +1461,16 @@ module demod_tb;
     repeat (20) @(negedge clk);
 
     // FIRST ACCESS AFTER THE RESET
-    // Refused or taken, its response must agree with what reads back once the reset has crossed.
+    // Refused or taken, its response must agree with what reads back once the reset has crossed. An access
+    // phase that begins before the first start edge is refused at its second edge.
+    rise  = now_ps();
     rst_n = 1'b1;
     @(negedge pclk);
+    access = pclk_after(now_ps(), 2);
     apb_phases(1'b1, THRESH + 13'd20, 32'h0005_4321, data, error, completed);
     $display("first access after rst_n: %s", error ? "refused" : "taken");
+    if (access < pclk_after(clk_after(rise, 5), 3) && (!error || apb_done_ps != pclk_after(access, 1)))
+      fail("an access phase that began before the first start edge after rst_n was not refused at its second edge");
     repeat (20) @(negedge pclk);
     check_register(THRESH + 13'd20, error ? 32'hFFFF_FFFF : 32'h0005_4321);
     write_register(THRESH + 13'd20, 32'h0005_4321);
