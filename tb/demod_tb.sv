@@ -40,6 +40,7 @@ module demod_tb;
   localparam int FRAME_ACTIVE    = 0;
   localparam int RESULT_OVERFLOW = 1;
   localparam int STROBE_IN_FRAME = 3;
+  localparam int SAMPLE_OVERRUN  = 4;
 
   // WINDOW OUTCOMES
   localparam byte PENDING = 0;
@@ -134,6 +135,7 @@ module demod_tb;
   longint      window_last_sample [0:WINDOW_DEPTH-1];
   longint      window_last_ps [0:WINDOW_DEPTH-1];   // clk edge that takes each window's last beat
   int          frame_aim = -1;                // offset in clk cycles from the next frame's last beat to be probed
+  int          ahead_block = -1;              // block of each frame sent back to back after the block before it
   int          inject_strobe_beat = -1;
   bit          strobe_injected = 1'b0;
   int          beat_limit = 0;
@@ -144,6 +146,7 @@ module demod_tb;
 
   // RESULT MONITOR
   bit          allow_drops = 1'b0;
+  bit          ignore_results = 1'b0;         // results of a frame that overran the sample buffer
   logic [63:0] packet [0:PACKET_DEPTH-1];
   int          packet_length = 0;
   int          expected_window = 0;
@@ -707,6 +710,23 @@ module demod_tb;
   endtask
 
   // RESETS
+  // In test mode both resets reach the flip-flops without their synchronizers, and the outputs are low
+  // while they are held.
+  task automatic test_mode_reset();
+    scan_mode = 1'b1;
+    repeat (2) @(negedge pclk);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    if (hop_valid !== 1'b0 || res_tvalid !== 1'b0 || apb_pready !== 1'b0)
+      fail($sformatf("hop_valid %b res_tvalid %b apb_pready %b during a reset in test mode", hop_valid, res_tvalid,
+                     apb_pready));
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    repeat (4) @(negedge pclk);
+    scan_mode = 1'b0;
+  endtask
+
   // Both resets start high and then fall, so that every asynchronous reset sees an edge, also behind
   // a reset synchronizer and a closed clock gate.
   task automatic reset_both();
@@ -724,7 +744,9 @@ module demod_tb;
 
   // SAMPLE SOURCE
   // Sends every vector's four beats back to back at the start of its 144-cycle slot and follows the
-  // frames as the design should, to know when each window's last beat is taken.
+  // frames as the design should, to know when each window's last beat is taken. The vectors of block
+  // ahead_block follow each other without a gap, so that the source runs one block ahead of the engine,
+  // and the later blocks keep their slots.
   task automatic drive_samples();
     longint      slot_start;
     int          vector_beat = 0;
@@ -752,7 +774,7 @@ module demod_tb;
 
       if (index == edge_item && edge_delay >= 0)
         slot_start = earlier_end + edge_delay;
-      if (vector_beat == 0)
+      if (vector_beat == 0 && !(collecting && frame_beat / 128 == ahead_block))
         while (cycle < slot_start && !samples_abort)
           @(negedge clk);
       if (vector_beat == 0 && frame_aim >= 0 && item[40] && !collecting && shadow_of(CTRL)[0]) begin
@@ -953,11 +975,11 @@ module demod_tb;
       burst_count++;
     end
     beat_offered = armed && res_tvalid && !res_tready;
-    if (armed && res_tvalid && res_tready) begin
+    if (armed && res_tvalid && res_tready && !ignore_results) begin
       beat_taken_ps = now_ps();
       take_result(res_tdata, res_tlast);
     end
-    if (armed && hop_valid) begin
+    if (armed && hop_valid && !ignore_results) begin
       if (hop_index < HOP_DEPTH)
         hop_cycle[hop_index] = cycle;
       take_hop(hop_tone, hop_freq);
@@ -1141,6 +1163,8 @@ module demod_tb;
     check_info();
     apply_setup(1'b0);
     ready_mode = sustained ? READY_ALWAYS : READY_GENTLE;
+    if (test_name == "long")
+      ahead_block = 1;
     start_samples();
     if (test_name == "hop")
       check_frame_ends();
@@ -1719,6 +1743,45 @@ module demod_tb;
     // NOTHING CHANGED BY REFUSALS
     for (int lane = 0; lane < 4; lane++)
       check_register(TONE + 13'(lane * 1024 + 20), shadow_of(TONE + 13'(lane * 1024 + 20)));
+
+    // SAMPLE OVERRUN
+    // A frame sent without gaps runs more than one block ahead of the engine. Its results are not defined,
+    // but it sets SAMPLE_OVERRUN and still ends.
+    check_sample_overrun();
+  endtask
+
+  task automatic check_sample_overrun();
+    logic [31:0] ended;
+    logic [31:0] status;
+    int          vectors = 32 * (config_field(0, 3) + 1) * (config_field(4, 4) + 1);
+
+    if (vectors < 96) begin
+      fail($sformatf("case %s has frames of %0d vectors, the overrun needs three blocks", case_name, vectors));
+      return;
+    end
+    read_register(FRAMES, ended);
+    check_register(STATUS, 32'h0);
+    ignore_results = 1'b1;
+    @(negedge clk);
+    for (int beat = 0; beat < 4 * vectors; beat++) begin
+      smp_valid = 1'b1;
+      smp_frame = beat == 0;
+      smp_data  = {4{10'(beat * 37)}};
+      @(negedge clk);
+    end
+    smp_valid = 1'b0;
+    smp_frame = 1'b0;
+    smp_data  = '0;
+    wait_frames_ended();
+    repeat (100) @(posedge clk);
+    ignore_results = 1'b0;
+
+    read_register(STATUS, status);
+    if (status != 32'h1 << SAMPLE_OVERRUN)
+      fail($sformatf("STATUS %h after a frame that overran the sample buffer", status));
+    check_register(FRAMES, ended + 32'h1);
+    write_register(STATUS, 32'h1 << SAMPLE_OVERRUN);
+    check_register(STATUS, 32'h0);
   endtask
 
   // BASELINE WAITS AGAINST THE CLOSES
@@ -1915,6 +1978,8 @@ module demod_tb;
       arm_watchdog(test_name == "reset_clk" ? 2 : 1, test_name == "idle_start" ? setup_count + 200 : 400);
     $display("test %s, case %s: BINS %0d, %0d windows, %0d hop beats, clk period %0.3f ns",
              test_name, case_name, bin_count, window_count, hop_count, clk_period);
+    if (test_name == "reset_clk")
+      test_mode_reset();
     reset_both();
 
     if (errors == 0) begin
