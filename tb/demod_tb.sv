@@ -136,6 +136,7 @@ module demod_tb;
   longint      window_last_ps [0:WINDOW_DEPTH-1];   // clk edge that takes each window's last beat
   int          frame_aim = -1;                // offset in clk cycles from the next frame's last beat to be probed
   int          ahead_block = -1;              // block of each frame sent back to back after the block before it
+  int          window_delay = 0;              // cycles added before each window after a frame's first
   int          inject_strobe_beat = -1;
   bit          strobe_injected = 1'b0;
   int          beat_limit = 0;
@@ -774,6 +775,8 @@ module demod_tb;
 
       if (index == edge_item && edge_delay >= 0)
         slot_start = earlier_end + edge_delay;
+      if (vector_beat == 0 && collecting && frame_beat > 0 && frame_beat % window_length == 0)
+        slot_start += longint'(window_delay);
       if (vector_beat == 0 && !(collecting && frame_beat / 128 == ahead_block))
         while (cycle < slot_start && !samples_abort)
           @(negedge clk);
@@ -1673,8 +1676,10 @@ module demod_tb;
     end
 
     // REFUSED DURING A FRAME
+    // Each window starts one cycle later than its slot, so that the closes meet the pclk edges at every phase.
     ready_mode         = READY_GENTLE;
     inject_strobe_beat = 14;
+    window_delay       = 1;
     start_samples();
     wait (frames_started >= 1);
     repeat (2 * VECTOR_CYCLES) @(negedge clk);
