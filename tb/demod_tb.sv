@@ -170,6 +170,8 @@ module demod_tb;
 
   // BACKGROUND TRANSFER
   bit          apb_abort = 1'b0;
+  longint      presetn_rise_ps = 0;
+  longint      presetn_margin = -1;           // least pclk cycles between a first transfer and its earliest edge
   bit          background_done = 1'b0;
   bit          background_completed = 1'b0;
   bit          background_error = 1'b0;
@@ -1027,8 +1029,9 @@ module demod_tb;
     presetn = 1'b0;
     wait (background_done);
     repeat (3) @(negedge pclk);
-    apb_abort = 1'b0;
-    presetn   = 1'b1;
+    apb_abort       = 1'b0;
+    presetn         = 1'b1;
+    presetn_rise_ps = now_ps();
   endtask
 
   // Starts a baseline write of the word's own value and pulses presetn for 1 ns at the given time into its
@@ -1043,13 +1046,26 @@ module demod_tb;
     apb_abort = 1'b1;
     presetn   = 1'b0;
     #1.0;
-    presetn = 1'b1;
+    presetn         = 1'b1;
+    presetn_rise_ps = now_ps();
     if (!background_done)
       apb_bus_idle();
     wait (background_done);
     apb_abort = 1'b0;
     @(negedge pclk);
   endtask
+
+  // The first transfer after presetn starts at the seventh pclk edge at the earliest, while the frame keeps
+  // the engine clock running.
+  function automatic void check_presetn_start(input logic [12:0] address);
+    longint earliest = completion_edge(clk_after(clk_after(pclk_after(presetn_rise_ps, 7), 2),
+                                                  address >= BASELINE ? ANSWER_MEMORY - 1 : ANSWER_REGISTER - 1));
+    if (apb_done_ps < earliest)
+      fail($sformatf("first transfer after presetn completed %0d pclk cycles before its earliest edge",
+                     (earliest - apb_done_ps) / pclk_step));
+    else if (presetn_margin < 0 || (apb_done_ps - earliest) / pclk_step < presetn_margin)
+      presetn_margin = (apb_done_ps - earliest) / pclk_step;
+  endfunction
 
   // A non-zero baseline word that the case wrote, from the last receiver down; THRESH[0] if there is none.
   function automatic logic [12:0] known_baseline(input logic [31:0] differs_from);
@@ -1550,6 +1566,7 @@ module demod_tb;
     probe_word = known_baseline(shadow_of(cut_word));
     pclk_reset_during(1'b1, cut_word, shadow_of(cut_word));
     apb_phases(1'b0, probe_word, 32'h0, data, error, completed);
+    check_presetn_start(probe_word);
     if (error || data !== shadow_of(probe_word))
       fail($sformatf("first read after presetn of %h gave %h (pslverr %b), expected %h",
                      probe_word, data, error, shadow_of(probe_word)));
@@ -1558,6 +1575,7 @@ module demod_tb;
     threshold = shadow_of(THRESH + 13'd60);
     pclk_reset_during(1'b0, cut_word, 32'h0);
     apb_phases(1'b1, THRESH + 13'd60, threshold ^ 32'h00FF_00FF, data, error, completed);
+    check_presetn_start(THRESH + 13'd60);
     if (error)
       fail("first write after presetn refused");
     check_register(THRESH + 13'd60, threshold ^ 32'h00FF_00FF);
@@ -1572,12 +1590,14 @@ module demod_tb;
     while (expected_window < window_count && pulses < 1000) begin
       pclk_pulse_during(cut_word, 30.0 + 1.0 * (pulses % 3));
       apb_phases(1'b0, probe_word, 32'h0, data, error, completed);
+      check_presetn_start(probe_word);
       if (error || data !== shadow_of(probe_word))
         fail($sformatf("first read after presetn pulse %0d of %h gave %h (pslverr %b), expected %h",
                        pulses, probe_word, data, error, shadow_of(probe_word)));
       pulses++;
     end
-    $display("%0d presetn pulses", pulses);
+    $display("%0d presetn pulses, first transfers at least %0d pclk cycles after their earliest edge", pulses,
+             presetn_margin);
     check_register(cut_word, shadow_of(cut_word));
 
     wait_case_end();
