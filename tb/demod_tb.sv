@@ -11,6 +11,8 @@ module demod_tb;
   localparam int WINDOW_DEPTH = 2048;
   localparam int PACKET_DEPTH = 256;
   localparam int OUTCOMES     = 3;
+  localparam int BURST_DEPTH  = 1024;
+  localparam int CLOSE_DEPTH  = 1024;
 
   // ITEM KINDS
   localparam logic [7:0] WRITE         = 8'h01;
@@ -38,6 +40,7 @@ module demod_tb;
   localparam int FRAME_ACTIVE    = 0;
   localparam int RESULT_OVERFLOW = 1;
   localparam int STROBE_IN_FRAME = 3;
+  localparam int SAMPLE_OVERRUN  = 4;
 
   // WINDOW OUTCOMES
   localparam byte PENDING = 0;
@@ -51,6 +54,8 @@ module demod_tb;
   localparam int READY_GENTLE = 1;
   localparam int READY_RULE   = 2;
   localparam int READY_STALL  = 3;
+  localparam int READY_DRAIN  = 4;
+  localparam int READY_PULSE  = 5;
 
   localparam int VECTOR_CYCLES = 144;
   localparam int ANSWER_REGISTER = 4;         // clk edges from a request seen to its answer, engine clock stopped
@@ -128,6 +133,10 @@ module demod_tb;
   int          items_sent = 0;
   int          windows_sent = 0;
   longint      window_last_sample [0:WINDOW_DEPTH-1];
+  longint      window_last_ps [0:WINDOW_DEPTH-1];   // clk edge that takes each window's last beat
+  int          frame_aim = -1;                // offset in clk cycles from the next frame's last beat to be probed
+  int          ahead_block = -1;              // block of each frame sent back to back after the block before it
+  int          window_delay = 0;              // cycles added before each window after a frame's first
   int          inject_strobe_beat = -1;
   bit          strobe_injected = 1'b0;
   int          beat_limit = 0;
@@ -138,6 +147,7 @@ module demod_tb;
 
   // RESULT MONITOR
   bit          allow_drops = 1'b0;
+  bit          ignore_results = 1'b0;         // results of a frame that overran the sample buffer
   logic [63:0] packet [0:PACKET_DEPTH-1];
   int          packet_length = 0;
   int          expected_window = 0;
@@ -147,14 +157,21 @@ module demod_tb;
   longint      worst_latency = 0;
   int          hop_index = 0;
   longint      hop_cycle [0:HOP_DEPTH-1];
+  longint      burst_start [0:BURST_DEPTH-1]; // clk edge at which each receiver's first result beat is offered
+  int          burst_count = 0;
+  bit          beat_offered = 1'b0;           // the beat on the stream was offered at an earlier edge
+  longint      beat_taken_ps = -1;            // clk edge at which the last result beat was taken
 
   // STREAM CONSUMER
   int          ready_mode = READY_ALWAYS;
   int          ready_count = 0;
   int          rule_period = 32;
+  longint      pulse_edge = -1;               // the one rising clk edge at which a pulse takes a beat
 
   // BACKGROUND TRANSFER
   bit          apb_abort = 1'b0;
+  longint      presetn_rise_ps = 0;
+  longint      presetn_margin = -1;           // least pclk cycles between a first transfer and its earliest edge
   bit          background_done = 1'b0;
   bit          background_completed = 1'b0;
   bit          background_error = 1'b0;
@@ -170,6 +187,23 @@ module demod_tb;
   longint      apb_done_ps = 0;               // pclk edge at which the last transfer completed
   int          timed_transfers = 0;
   bit          engine_running = 1'b0;         // a frame holds the root gate open
+  longint      timed_seen_ps = 0;             // edge C of the last timed transfer
+  bit          timed_late = 1'b0;             // it completed later than it would have without waiting
+
+  // BASELINE ACCESSES DURING CLOSES
+  localparam int CLOSE_SPAN = 16;             // clk cycles either side of a receiver's first result beat
+  longint      close_seen [0:CLOSE_DEPTH-1];  // edge C of each access
+  bit          close_waited [0:CLOSE_DEPTH-1];
+  int          close_count = 0;
+  bit          close_sampled [0:2*CLOSE_SPAN];
+
+  // READS AT FRAME ENDS
+  localparam int FRAME_SPAN = 20000;
+  int          frame_low = 0;                 // the hop step ends between these offsets from the last beat
+  int          frame_high = FRAME_SPAN;
+  int          gate_offsets [0:WINDOW_DEPTH-1];
+  int          gate_answers [0:WINDOW_DEPTH-1];
+  int          gate_reads = 0;
 
   // CLOCKS
   initial begin
@@ -530,6 +564,8 @@ module demod_tb;
     expected = completion_edge(answer_edge(start, edges));
     latest   = completion_edge(answer_edge(start, edges + wait_limit));
     apb_phases(write, address, data, read_data, error, completed);
+    timed_seen_ps = clk_after(start, 2);
+    timed_late    = apb_done_ps > expected;
     if (apb_done_ps < expected || apb_done_ps > latest)
       fail($sformatf("%s %h completed at %0d ps, %0d pclk cycles after the specified edge",
                      write ? string'("write to") : string'("read of"), address, apb_done_ps,
@@ -677,6 +713,23 @@ module demod_tb;
   endtask
 
   // RESETS
+  // In test mode both resets reach the flip-flops without their synchronizers, and the outputs are low
+  // while they are held.
+  task automatic test_mode_reset();
+    scan_mode = 1'b1;
+    repeat (2) @(negedge pclk);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    if (hop_valid !== 1'b0 || res_tvalid !== 1'b0 || apb_pready !== 1'b0)
+      fail($sformatf("hop_valid %b res_tvalid %b apb_pready %b during a reset in test mode", hop_valid, res_tvalid,
+                     apb_pready));
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    repeat (4) @(negedge pclk);
+    scan_mode = 1'b0;
+  endtask
+
   // Both resets start high and then fall, so that every asynchronous reset sees an edge, also behind
   // a reset synchronizer and a closed clock gate.
   task automatic reset_both();
@@ -694,7 +747,9 @@ module demod_tb;
 
   // SAMPLE SOURCE
   // Sends every vector's four beats back to back at the start of its 144-cycle slot and follows the
-  // frames as the design should, to know when each window's last beat is taken.
+  // frames as the design should, to know when each window's last beat is taken. The vectors of block
+  // ahead_block follow each other without a gap, so that the source runs one block ahead of the engine,
+  // and the later blocks keep their slots.
   task automatic drive_samples();
     longint      slot_start;
     int          vector_beat = 0;
@@ -722,9 +777,17 @@ module demod_tb;
 
       if (index == edge_item && edge_delay >= 0)
         slot_start = earlier_end + edge_delay;
-      if (vector_beat == 0)
+      if (vector_beat == 0 && collecting && frame_beat > 0 && frame_beat % window_length == 0)
+        slot_start += longint'(window_delay);
+      if (vector_beat == 0 && !(collecting && frame_beat / 128 == ahead_block))
         while (cycle < slot_start && !samples_abort)
           @(negedge clk);
+      if (vector_beat == 0 && frame_aim >= 0 && item[40] && !collecting && shadow_of(CTRL)[0]) begin
+        slot_start += aim_delay(slot_start, frame_aim);
+        frame_aim = -1;
+        while (cycle < slot_start && !samples_abort)
+          @(negedge clk);
+      end
       if (samples_abort)
         break;
       if (index == edge_item)
@@ -751,6 +814,7 @@ module demod_tb;
       if (collecting) begin
         if (frame_beat % window_length == window_length - 1 && windows_sent < WINDOW_DEPTH) begin
           window_last_sample[windows_sent] = cycle;
+          window_last_ps[windows_sent]     = clk_after(now_ps(), 1);
           windows_sent++;
         end
         frame_beat++;
@@ -775,6 +839,22 @@ module demod_tb;
     samples_done = 1'b1;
   endtask
 
+  // Cycles to delay a frame that starts at the given cycle, so that a read can see its request exactly the
+  // given number of clk cycles after the frame's last beat. The frame's vectors come one a slot.
+  function automatic int aim_delay(input longint start_cycle, input int offset);
+    int     vectors = 32 * (config_field(0, 3) + 1) * (config_field(4, 4) + 1);
+    longint target;
+    longint start;
+
+    for (int delay = 0; delay < 6; delay++) begin
+      target = clk_origin + (start_cycle + delay + longint'(VECTOR_CYCLES) * (vectors - 1) + 3 + offset) * clk_step;
+      start  = pclk_after(target - 2 * clk_step - 1, 1);
+      if (start < target - clk_step)
+        return delay;
+    end
+    return 0;
+  endfunction
+
   task automatic start_samples();
     samples_abort = 1'b0;
     samples_done  = 1'b0;
@@ -789,6 +869,8 @@ module demod_tb;
       READY_GENTLE: res_tready = ready_count % 5 >= 2;
       READY_RULE:   res_tready = ready_count % rule_period >= rule_period - receiver_beats;
       READY_STALL:  res_tready = 1'b0;
+      READY_DRAIN:  res_tready = packet_length < window_beats - 1;
+      READY_PULSE:  res_tready = now_ps() + clk_step / 2 == pulse_edge;
       default:      res_tready = 1'b1;
     endcase
     ready_count++;
@@ -893,9 +975,16 @@ module demod_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (armed && res_tvalid && res_tready)
+    if (armed && res_tvalid && !beat_offered && packet_length % receiver_beats == 0 && burst_count < BURST_DEPTH) begin
+      burst_start[burst_count] = now_ps();
+      burst_count++;
+    end
+    beat_offered = armed && res_tvalid && !res_tready;
+    if (armed && res_tvalid && res_tready && !ignore_results) begin
+      beat_taken_ps = now_ps();
       take_result(res_tdata, res_tlast);
-    if (armed && hop_valid) begin
+    end
+    if (armed && hop_valid && !ignore_results) begin
       if (hop_index < HOP_DEPTH)
         hop_cycle[hop_index] = cycle;
       take_hop(hop_tone, hop_freq);
@@ -940,8 +1029,9 @@ module demod_tb;
     presetn = 1'b0;
     wait (background_done);
     repeat (3) @(negedge pclk);
-    apb_abort = 1'b0;
-    presetn   = 1'b1;
+    apb_abort       = 1'b0;
+    presetn         = 1'b1;
+    presetn_rise_ps = now_ps();
   endtask
 
   // Starts a baseline write of the word's own value and pulses presetn for 1 ns at the given time into its
@@ -956,13 +1046,26 @@ module demod_tb;
     apb_abort = 1'b1;
     presetn   = 1'b0;
     #1.0;
-    presetn = 1'b1;
+    presetn         = 1'b1;
+    presetn_rise_ps = now_ps();
     if (!background_done)
       apb_bus_idle();
     wait (background_done);
     apb_abort = 1'b0;
     @(negedge pclk);
   endtask
+
+  // The first transfer after presetn starts at the seventh pclk edge at the earliest, while the frame keeps
+  // the engine clock running.
+  function automatic void check_presetn_start(input logic [12:0] address);
+    longint earliest = completion_edge(clk_after(clk_after(pclk_after(presetn_rise_ps, 7), 2),
+                                                  address >= BASELINE ? ANSWER_MEMORY - 1 : ANSWER_REGISTER - 1));
+    if (apb_done_ps < earliest)
+      fail($sformatf("first transfer after presetn completed %0d pclk cycles before its earliest edge",
+                     (earliest - apb_done_ps) / pclk_step));
+    else if (presetn_margin < 0 || (apb_done_ps - earliest) / pclk_step < presetn_margin)
+      presetn_margin = (apb_done_ps - earliest) / pclk_step;
+  endfunction
 
   // A non-zero baseline word that the case wrote, from the last receiver down; THRESH[0] if there is none.
   function automatic logic [12:0] known_baseline(input logic [31:0] differs_from);
@@ -975,11 +1078,14 @@ module demod_tb;
   // RELEASE OF RST_N
   // An access one pclk cycle before the first one that the clk side can take must be refused, and one in
   // that cycle taken. rst_n rises at three phases of clk against pclk in turn, so that in one of them a
-  // release one clk cycle early would also move the first access.
+  // release one clk cycle early would also move the first access. A table read in that cycle shows the
+  // root gate closed, as nothing has run since the reset.
   task automatic check_clk_release();
     logic [31:0] data;
     logic [31:0] value;
     logic [12:0] address;
+    logic [12:0] table_word = TONE + 13'(1024 * 2 + 4 * 77);
+    bit          table_read;
     bit          error;
     bit          completed;
     longint      rise;
@@ -987,10 +1093,12 @@ module demod_tb;
     longint      access;
     longint      expected;
 
+    write_register(table_word, 32'h0155_02AA);
     for (int phase = 0; phase < 3; phase++) begin
-      for (int early = 0; early < 2; early++) begin
-        address = THRESH + 13'(8 * phase + 4 * early);
-        value   = 32'h0005_0000 | 32'(address);
+      for (int early = 0; early < 3; early++) begin
+        table_read = early == 2;
+        address    = table_read ? table_word : THRESH + 13'(8 * phase + 4 * early);
+        value      = table_read ? shadow_of(table_word) : 32'h0005_0000 | 32'(address);
         @(negedge clk);
         rst_n = 1'b0;
         repeat (10) @(negedge clk);
@@ -1003,14 +1111,17 @@ module demod_tb;
         wait_pclk_fall(access - pclk_step - pclk_step / 2);
         apb_start_ps = access;
         gate_last_ps = -1;
-        expected = early == 1 ? pclk_after(access, 1) : completion_edge(answer_edge(access, ANSWER_REGISTER));
-        apb_phases(1'b1, address, value, data, error, completed);
-        if (error != early[0])
+        expected = early == 1 ? pclk_after(access, 1)
+                 : completion_edge(answer_edge(access, table_read ? ANSWER_MEMORY : ANSWER_REGISTER));
+        apb_phases(!table_read, address, value, data, error, completed);
+        if (error != (early == 1))
           fail($sformatf("access %0d pclk cycles after rst_n rose %s", (access - rise) / pclk_step,
                          error ? string'("refused") : string'("taken")));
+        else if (table_read && data !== value)
+          fail($sformatf("first read after rst_n of %h gave %h, expected %h", address, data, value));
         if (apb_done_ps != expected)
-          fail($sformatf("access after rst_n completed %0d pclk cycles after the specified edge",
-                         (apb_done_ps - expected) / pclk_step));
+          fail($sformatf("%s after rst_n completed %0d pclk cycles after the specified edge",
+                         table_read ? string'("table read") : string'("access"), (apb_done_ps - expected) / pclk_step));
         if (early == 1)
           apb_start_ps = 0;
         timed_read(address, early == 1 ? 32'hFFFF_FFFF : value);
@@ -1021,10 +1132,13 @@ module demod_tb;
 
   // RELEASE OF PRESETN
   // An access phase that begins before the slave can start it waits, so accesses two cycles early, one
-  // cycle early and in time all start at the same pclk edge.
+  // cycle early and in time all start at the same pclk edge. A table read in time shows the root gate
+  // closed.
   task automatic check_pclk_release();
     logic [12:0] address;
+    logic [12:0] table_word = TONE + 13'(1024 * 3 + 4 * 78);
 
+    write_register(table_word, 32'h02AA_0155);
     for (int early = 2; early >= 0; early--) begin
       address = THRESH + 13'(4 * early);
       @(negedge pclk);
@@ -1038,6 +1152,15 @@ module demod_tb;
       timed_read(address, 32'h0006_0000 | 32'(address));
       timed_write(address, 32'hFFFF_FFFF);
     end
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    apb_start_ps = pclk_after(now_ps(), 7);
+    gate_last_ps = -1;
+    wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
+    timed_read(table_word, shadow_of(table_word));
   endtask
 
   // A beat that starts no frame, taken at the given rising clk edge.
@@ -1059,7 +1182,11 @@ module demod_tb;
     check_info();
     apply_setup(1'b0);
     ready_mode = sustained ? READY_ALWAYS : READY_GENTLE;
+    if (test_name == "long")
+      ahead_block = 1;
     start_samples();
+    if (test_name == "hop")
+      check_frame_ends();
     wait_case_end();
     apply_final();
     check_case_end();
@@ -1111,6 +1238,170 @@ module demod_tb;
     timed_read(FRAMES, 32'h1);
   endtask
 
+  // FRAME END
+  // Every frame of the case is one window of the same length, so its hop step ends at edge F, a fixed number
+  // f of clk cycles after the frame's last sample beat. One read is placed around the end of each frame, at
+  // an offset c of its edge C from the frame's last beat. The interface does not say at which edge a read
+  // samples a register. The bench takes the state after edge C + 1, the edge at which the clk side takes
+  // the request while the engine clock runs, so the frame has ended (FRAMES counts it, a table read is not
+  // refused) exactly when f <= c + 1. While the next frame runs FRAMES is read. Otherwise a tone table word
+  // is read, which also shows the root gate: it is answered at C + 7 if the gate passed C + 1 (c <= f) and
+  // at C + 8 if not. The reads first find f and then fall at c = f and c = f + 1. A frame that follows an
+  // idle is delayed by up to two cycles to put C on the wanted edge.
+  function automatic bit gate_read_at(input int offset);
+    for (int read = 0; read < gate_reads; read++)
+      if (gate_offsets[read] == offset)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Halves the range of f while it is open, then reads at f, f + 1, f - 1 and f - 2 in turn.
+  function automatic int frame_target();
+    if (frame_low < frame_high)
+      return (frame_low + frame_high) / 2 - 1;
+    if (!gate_read_at(frame_low))
+      return frame_low;
+    if (!gate_read_at(frame_low + 1))
+      return frame_low + 1;
+    return gate_read_at(frame_low - 1) ? frame_low - 2 : frame_low - 1;
+  endfunction
+
+  task automatic check_frame_ends();
+    int          frame_vectors = 32 * (config_field(0, 3) + 1);
+    int          offset;
+    int          item = 0;
+    int          beats;
+    bit          idle_after [0:WINDOW_DEPTH-1];
+    bit          ended;
+    bit          error;
+    bit          completed;
+    logic [31:0] data;
+    logic [12:0] address;
+    longint      start;
+    longint      seen;
+    string       line = "";
+
+    if (config_field(4, 4) != 0 || window_count > WINDOW_DEPTH) begin
+      fail("the frame end check needs frames of one window");
+      return;
+    end
+    for (int frame = 0; frame < window_count; frame++) begin
+      beats = 0;
+      while (item < beat_count && beats < 4 * frame_vectors) begin
+        if (beat_items[item][47:44] != IDLE)
+          beats++;
+        item++;
+      end
+      idle_after[frame] = item >= beat_count || beat_items[item][47:44] == IDLE;
+    end
+
+    for (int frame = 0; frame < window_count; frame++) begin
+      wait (windows_sent > frame);
+
+      // The first frame end is found by reads back to back, each later one by a single read.
+      do begin
+        @(negedge pclk);
+        start = pclk_after(now_ps(), 2);
+        if (start < apb_start_ps)
+          start = apb_start_ps;
+        if (frame > 0)
+          while (clk_after(start, 2) < window_last_ps[frame] + longint'(frame_target()) * clk_step)
+            start += pclk_step;
+        wait_pclk_fall(start - pclk_step - pclk_step / 2);
+        seen    = clk_after(start, 2);
+        offset  = int'((seen - window_last_ps[frame]) / clk_step);
+        address = idle_after[frame] ? TONE + 13'(1024 * (frame % 4) + 4 * (100 + frame)) : FRAMES;
+        apb_phases(1'b0, address, 32'h0, data, error, completed);
+
+        // ANSWER
+        if (address == FRAMES) begin
+          ended = data == 32'(frame + 1);
+          if (error || (!ended && data != 32'(frame)))
+            fail($sformatf("FRAMES read %0d cycles after frame %0d gave %h (pslverr %b)", offset, frame, data, error));
+          else if (apb_done_ps != completion_edge(clk_after(seen, 3)))
+            fail($sformatf("FRAMES read %0d cycles after frame %0d completed off its edge", offset, frame));
+        end else begin
+          ended = !error;
+          if (error && apb_done_ps != completion_edge(clk_after(seen, 3)))
+            fail($sformatf("refused read %0d cycles after frame %0d completed off its edge", offset, frame));
+          else if (!error && data !== shadow_of(address))
+            fail($sformatf("read of %h after frame %0d gave %h, expected %h", address, frame, data, shadow_of(address)));
+          else if (!error && apb_done_ps != completion_edge(clk_after(seen, 7))
+                          && apb_done_ps != completion_edge(clk_after(seen, 8)))
+            fail($sformatf("table read %0d cycles after frame %0d completed off both edges", offset, frame));
+          else if (!error && gate_reads < WINDOW_DEPTH) begin
+            gate_offsets[gate_reads] = offset;
+            gate_answers[gate_reads] = apb_done_ps == completion_edge(clk_after(seen, 7)) ? 7 : 8;
+            gate_reads++;
+          end
+        end
+        if (ended && offset + 1 < frame_high)
+          frame_high = offset + 1;
+        else if (!ended && offset + 2 > frame_low)
+          frame_low = offset + 2;
+        line = {line, $sformatf(" %0d:%0d%s", frame, offset, ended ? "+" : "-")};
+      end while (frame == 0 && !ended && offset < FRAME_SPAN);
+
+      // The next frame is delayed to its edge only if it has not started yet.
+      if (frames_started == frame + 1)
+        frame_aim = frame_target();
+    end
+    frame_aim = -1;
+    $display("frame end reads, frame:offset and ended:%s", line);
+
+    // ROOT GATE AT THE FRAME END
+    if (frame_low != frame_high) begin
+      fail($sformatf("frame end found only between %0d and %0d cycles after the last beat", frame_low, frame_high));
+      return;
+    end
+    $display("hop step ends %0d cycles after a frame's last beat", frame_low);
+    for (int read = 0; read < gate_reads; read++)
+      if (gate_answers[read] != (gate_offsets[read] <= frame_low ? 7 : 8))
+        fail($sformatf("table read %0d cycles after a frame's last beat answered at C + %0d, the hop step ended at %0d",
+                       gate_offsets[read], gate_answers[read], frame_low));
+    if (!gate_read_at(frame_low) || !gate_read_at(frame_low + 1))
+      fail("no table read at the frame end and one cycle after it");
+  endtask
+
+  // LAST RESULT BEAT
+  // The stream holds the last receiver's beats of the window until its frame has ended, and a table read
+  // meanwhile finds the engine clock running. The beats are then taken down to the last one, which is taken
+  // at edge A = C - shift for a table read whose edge C is known in advance. The root gate passes A + 1, so
+  // with shift 0 the read is answered at C + 7, and with shift 1 at C + 8. Table reads are used because with
+  // pclk at a third of clk a register read completes at the same pclk edge with either answer.
+  task automatic check_last_beat(input int window, input int shift);
+    logic [12:0] tone_word = TONE + 13'(1024 * (window % 4) + 4 * (16 * window + shift));
+    longint saved_gate = gate_last_ps;
+    longint start;
+    longint taken;
+
+    wait (windows_sent > window && packet_length >= 15 * receiver_beats);
+    ready_mode = READY_STALL;
+    wait_frames_ended();
+
+    gate_last_ps = clk_after(now_ps(), 1000);
+    repeat (3) @(negedge pclk);
+    timed_read(tone_word, shadow_of(tone_word));
+    gate_last_ps = saved_gate;
+
+    ready_mode = READY_DRAIN;
+    wait (packet_length == window_beats - 1);
+    @(negedge pclk);
+    start = pclk_after(now_ps(), 2);
+    if (start < apb_start_ps)
+      start = apb_start_ps;
+    taken        = clk_after(start, 2) - longint'(shift) * clk_step;
+    pulse_edge   = taken;
+    ready_mode   = READY_PULSE;
+    gate_last_ps = taken + clk_step;
+    wait_pclk_fall(start - pclk_step - pclk_step / 2);
+    timed_read(tone_word + 13'd4, shadow_of(tone_word + 13'd4));
+    if (beat_taken_ps != taken || packet_length != 0)
+      fail($sformatf("window %0d: last beat taken at %0d ps, the read's edge C at %0d ps", window, beat_taken_ps,
+                     timed_seen_ps));
+    ready_mode = READY_ALWAYS;
+  endtask
+
   task automatic run_overflow();
     logic [31:0] status;
     int          dropped_windows = 0;
@@ -1146,6 +1437,10 @@ module demod_tb;
     wait (windows_sent >= 3);
     repeat (2000) @(posedge clk);
     ready_mode = READY_ALWAYS;
+
+    // ENGINE CLOCK AFTER THE LAST BEAT
+    check_last_beat(3, 0);
+    check_last_beat(4, 1);
     wait_case_end();
 
     // OUTCOME
@@ -1182,6 +1477,8 @@ module demod_tb;
     logic [31:0] data;
     bit          error;
     bit          completed;
+    longint      rise;
+    longint      access;
 
     check_clk_release();
     check_info();
@@ -1207,11 +1504,16 @@ module demod_tb;
     repeat (20) @(negedge clk);
 
     // FIRST ACCESS AFTER THE RESET
-    // Refused or taken, its response must agree with what reads back once the reset has crossed.
+    // Refused or taken, its response must agree with what reads back once the reset has crossed. An access
+    // phase that begins before the first start edge is refused at its second edge.
+    rise  = now_ps();
     rst_n = 1'b1;
     @(negedge pclk);
+    access = pclk_after(now_ps(), 2);
     apb_phases(1'b1, THRESH + 13'd20, 32'h0005_4321, data, error, completed);
     $display("first access after rst_n: %s", error ? "refused" : "taken");
+    if (access < pclk_after(clk_after(rise, 5), 3) && (!error || apb_done_ps != pclk_after(access, 1)))
+      fail("an access phase that began before the first start edge after rst_n was not refused at its second edge");
     repeat (20) @(negedge pclk);
     check_register(THRESH + 13'd20, error ? 32'hFFFF_FFFF : 32'h0005_4321);
     write_register(THRESH + 13'd20, 32'h0005_4321);
@@ -1264,6 +1566,7 @@ module demod_tb;
     probe_word = known_baseline(shadow_of(cut_word));
     pclk_reset_during(1'b1, cut_word, shadow_of(cut_word));
     apb_phases(1'b0, probe_word, 32'h0, data, error, completed);
+    check_presetn_start(probe_word);
     if (error || data !== shadow_of(probe_word))
       fail($sformatf("first read after presetn of %h gave %h (pslverr %b), expected %h",
                      probe_word, data, error, shadow_of(probe_word)));
@@ -1272,6 +1575,7 @@ module demod_tb;
     threshold = shadow_of(THRESH + 13'd60);
     pclk_reset_during(1'b0, cut_word, 32'h0);
     apb_phases(1'b1, THRESH + 13'd60, threshold ^ 32'h00FF_00FF, data, error, completed);
+    check_presetn_start(THRESH + 13'd60);
     if (error)
       fail("first write after presetn refused");
     check_register(THRESH + 13'd60, threshold ^ 32'h00FF_00FF);
@@ -1286,12 +1590,14 @@ module demod_tb;
     while (expected_window < window_count && pulses < 1000) begin
       pclk_pulse_during(cut_word, 30.0 + 1.0 * (pulses % 3));
       apb_phases(1'b0, probe_word, 32'h0, data, error, completed);
+      check_presetn_start(probe_word);
       if (error || data !== shadow_of(probe_word))
         fail($sformatf("first read after presetn pulse %0d of %h gave %h (pslverr %b), expected %h",
                        pulses, probe_word, data, error, shadow_of(probe_word)));
       pulses++;
     end
-    $display("%0d presetn pulses", pulses);
+    $display("%0d presetn pulses, first transfers at least %0d pclk cycles after their earliest edge", pulses,
+             presetn_margin);
     check_register(cut_word, shadow_of(cut_word));
 
     wait_case_end();
@@ -1390,8 +1696,10 @@ module demod_tb;
     end
 
     // REFUSED DURING A FRAME
+    // Each window starts one cycle later than its slot, so that the closes meet the pclk edges at every phase.
     ready_mode         = READY_GENTLE;
     inject_strobe_beat = 14;
+    window_delay       = 1;
     start_samples();
     wait (frames_started >= 1);
     repeat (2 * VECTOR_CYCLES) @(negedge clk);
@@ -1435,16 +1743,23 @@ module demod_tb;
     write_register(CTRL, 32'h1);
 
     // BASELINE READS DURING CLOSES
-    // Back to back until three windows have closed. Each may wait while a close reads the baselines.
+    // Until the last window has closed. Each may wait while a close reads the baselines. Near a close an
+    // access is held back to an offset from the close that no access has had yet; elsewhere they run back
+    // to back.
     engine_running = 1'b1;
-    while (expected_window < 3) begin
+    foreach (close_sampled[index])
+      close_sampled[index] = 1'b0;
+    while (expected_window < window_count) begin
+      aim_at_close();
       baseline_word = BASELINE + 13'(4 * ((37 * timed_transfers) % 256));
       timed_transfer(1'b0, baseline_word, 32'h0, saved, error, BASELINE_WAIT);
       if (error || saved !== shadow_of(baseline_word))
         fail($sformatf("read of %h during a frame gave %h (pslverr %b), expected %h", baseline_word, saved,
                        error, shadow_of(baseline_word)));
+      note_close_access(timed_seen_ps, timed_late);
     end
     engine_running = 1'b0;
+    check_close_waits();
 
     wait_case_end();
     apply_final();
@@ -1453,7 +1768,147 @@ module demod_tb;
     // NOTHING CHANGED BY REFUSALS
     for (int lane = 0; lane < 4; lane++)
       check_register(TONE + 13'(lane * 1024 + 20), shadow_of(TONE + 13'(lane * 1024 + 20)));
+
+    // SAMPLE OVERRUN
+    // A frame sent without gaps runs more than one block ahead of the engine. Its results are not defined,
+    // but it sets SAMPLE_OVERRUN and still ends.
+    check_sample_overrun();
   endtask
+
+  task automatic check_sample_overrun();
+    logic [31:0] ended;
+    logic [31:0] status;
+    int          vectors = 32 * (config_field(0, 3) + 1) * (config_field(4, 4) + 1);
+
+    if (vectors < 96) begin
+      fail($sformatf("case %s has frames of %0d vectors, the overrun needs three blocks", case_name, vectors));
+      return;
+    end
+    read_register(FRAMES, ended);
+    check_register(STATUS, 32'h0);
+    ignore_results = 1'b1;
+    @(negedge clk);
+    for (int beat = 0; beat < 4 * vectors; beat++) begin
+      smp_valid = 1'b1;
+      smp_frame = beat == 0;
+      smp_data  = {4{10'(beat * 37)}};
+      @(negedge clk);
+    end
+    smp_valid = 1'b0;
+    smp_frame = 1'b0;
+    smp_data  = '0;
+    wait_frames_ended();
+    repeat (100) @(posedge clk);
+    ignore_results = 1'b0;
+
+    read_register(STATUS, status);
+    if (status != 32'h1 << SAMPLE_OVERRUN)
+      fail($sformatf("STATUS %h after a frame that overran the sample buffer", status));
+    check_register(FRAMES, ended + 32'h1);
+    write_register(STATUS, 32'h1 << SAMPLE_OVERRUN);
+    check_register(STATUS, 32'h0);
+  endtask
+
+  // BASELINE WAITS AGAINST THE CLOSES
+  // An access waits only while a close reads the baselines of one receiver's drive bins, which takes at most
+  // 16 clk cycles. Counted from the edge at which each receiver's first result beat is offered, the edges C
+  // of the accesses that waited must therefore form one run of at most 16 edges, and every access between
+  // the first and the last of them must have waited.
+
+  // Offset in clk cycles from the nearest receiver's first result beat, or CLOSE_SPAN + 1 if none is near.
+  function automatic int close_offset(input longint seen);
+    longint distance;
+    longint best = longint'(CLOSE_SPAN + 1) * clk_step;
+    for (int burst = 0; burst < burst_count; burst++) begin
+      distance = seen - burst_start[burst];
+      if ((distance < 0 ? -distance : distance) < (best < 0 ? -best : best))
+        best = distance;
+    end
+    return int'(best / clk_step);
+  endfunction
+
+  function automatic void note_close_access(input longint seen, input bit waited);
+    if (close_count < CLOSE_DEPTH) begin
+      close_seen[close_count]   = seen;
+      close_waited[close_count] = waited;
+      close_count++;
+    end
+  endfunction
+
+  // A burst can be offered after the access near it has completed, so the last few accesses are placed again.
+  function automatic void mark_close_offsets(input int from);
+    int offset;
+    for (int access = from < 0 ? 0 : from; access < close_count; access++) begin
+      offset = close_offset(close_seen[access]);
+      if (offset >= -CLOSE_SPAN && offset <= CLOSE_SPAN)
+        close_sampled[offset + CLOSE_SPAN] = 1'b1;
+    end
+  endfunction
+
+  // Waits until the falling pclk edge before the setup phase that puts the next access's edge C at an offset
+  // from the next receiver's first beat that no access has had yet. The next burst is predicted from the
+  // last two; at the end of a window there is none, and the access goes at once.
+  task automatic aim_at_close();
+    longint gap;
+    longint next_burst;
+    longint start;
+    int     offset;
+
+    mark_close_offsets(close_count - 4);
+    if (burst_count < 2)
+      return;
+    gap = burst_start[burst_count - 1] - burst_start[burst_count - 2];
+    if (gap > longint'(VECTOR_CYCLES) * clk_step)
+      return;
+    next_burst = burst_start[burst_count - 1] + gap;
+    start = pclk_after(now_ps(), 2);
+    if (start < apb_start_ps)
+      start = apb_start_ps;
+    for (; clk_after(start, 2) <= next_burst + longint'(CLOSE_SPAN) * clk_step; start += pclk_step) begin
+      offset = int'((clk_after(start, 2) - next_burst) / clk_step);
+      if (offset >= -CLOSE_SPAN && !close_sampled[offset + CLOSE_SPAN]) begin
+        wait_pclk_fall(start - pclk_step - pclk_step / 2);
+        return;
+      end
+    end
+  endtask
+
+  function automatic void check_close_waits();
+    bit    waited [0:2*CLOSE_SPAN];
+    int    offset;
+    int    first = CLOSE_SPAN + 1;
+    int    last = -CLOSE_SPAN - 1;
+    string line = "";
+
+    foreach (waited[index])
+      waited[index] = 1'b0;
+    mark_close_offsets(0);
+    for (int access = 0; access < close_count; access++) begin
+      offset = close_offset(close_seen[access]);
+      if (offset >= -CLOSE_SPAN && offset <= CLOSE_SPAN && close_waited[access]) begin
+        waited[offset + CLOSE_SPAN] = 1'b1;
+        if (offset < first)
+          first = offset;
+        if (offset > last)
+          last = offset;
+      end
+    end
+    foreach (close_sampled[index])
+      line = {line, !close_sampled[index] ? "." : waited[index] ? "w" : "-"};
+    $display("baseline accesses from %0d to %0d cycles around a close's first beat: %s", -CLOSE_SPAN, CLOSE_SPAN, line);
+
+    if (first > last)
+      fail("no baseline access met a close");
+    else if (last - first + 1 > BASELINE_WAIT)
+      fail($sformatf("baseline accesses waited from %0d to %0d cycles around a close, more than %0d",
+                     first, last, BASELINE_WAIT));
+    for (int index = 0; index <= 2 * CLOSE_SPAN; index++) begin
+      if (!close_sampled[index])
+        fail($sformatf("no baseline access %0d cycles around a close", index - CLOSE_SPAN));
+      else if (index - CLOSE_SPAN > first && index - CLOSE_SPAN < last && !waited[index])
+        fail($sformatf("a baseline access %0d cycles around a close did not wait", index - CLOSE_SPAN));
+    end
+  endfunction
 
   // Pulses rst_n alone and loads the registers again. The tone tables and baselines must survive.
   task automatic restart_clk_domain();
@@ -1548,6 +2003,8 @@ module demod_tb;
       arm_watchdog(test_name == "reset_clk" ? 2 : 1, test_name == "idle_start" ? setup_count + 200 : 400);
     $display("test %s, case %s: BINS %0d, %0d windows, %0d hop beats, clk period %0.3f ns",
              test_name, case_name, bin_count, window_count, hop_count, clk_period);
+    if (test_name == "reset_clk")
+      test_mode_reset();
     reset_both();
 
     if (errors == 0) begin
