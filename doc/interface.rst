@@ -349,7 +349,8 @@ Engine clock in idle
 
 The engine runs on ``clk`` behind one root clock gate, which must be closed
 whenever the block has no work, because the specification's idle power limit
-allows little more than the clock root. While no frame runs, the gate passes
+allows little more than the clock root. While a frame runs the gate is open.
+While no frame runs, the gate passes
 no ``clk`` edge later than the one listed for the latest of these events:
 
 .. list-table::
