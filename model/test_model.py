@@ -306,7 +306,8 @@ class Files(unittest.TestCase):
     def test_cases_match_array_model(self):
         with tempfile.TemporaryDirectory() as folder:
             for bins in (25, 28):
-                for name in ("workload", "short", "long", "twice", "saturate", "idle_start", "worst_schedule"):
+                for name in ("workload", "short", "long", "twice", "saturate", "idle_start", "worst_schedule",
+                             "swap_order"):
                     case = make_cases.Case(name, bins, 1)
                     make_cases.BUILDERS[name](case)
                     path = pathlib.Path(folder) / f"{name}_{bins}"
