@@ -1174,6 +1174,50 @@ module demod_tb;
     smp_data  = '0;
   endtask
 
+  // RECEIVER SPACING
+  // With res_tready always high, the receivers of a closing block send their bursts one pass apart, so the
+  // first beats of receivers r and r + 1 of a window are 32 x S to 32 x S + D cycles apart, with D the stall
+  // between receivers. The interface gives D for eight slots, and fewer slots take less, so 22 stands for them.
+  function automatic int receiver_stall(input int bin_total, input int slots);
+    if (slots < 8 || bin_total >= 28)
+      return 22;
+    return bin_total == 27 ? 21 : 20;
+  endfunction
+
+  task automatic check_receiver_spacing(input int first_burst);
+    logic [31:0] info;
+    int          slots = config_field(16, 3) + 1;
+    int          shortest;
+    int          longest;
+    int          burst;
+    int          gap;
+    int          narrowest = 0;
+    int          widest = 0;
+
+    read_register(INFO, info);
+    shortest = 32 * slots;
+    longest  = 32 * slots + receiver_stall(int'(info[4:0]), slots);
+    if (burst_count - first_burst != 16 * window_count) begin
+      fail($sformatf("%0d receiver bursts in %0d windows", burst_count - first_burst, window_count));
+      return;
+    end
+    for (int window = 0; window < window_count; window++) begin
+      for (int receiver = 0; receiver < 15; receiver++) begin
+        burst = first_burst + 16 * window + receiver;
+        gap   = int'((burst_start[burst + 1] - burst_start[burst] + clk_step / 2) / clk_step);
+        if (narrowest == 0 || gap < narrowest)
+          narrowest = gap;
+        if (gap > widest)
+          widest = gap;
+        if (gap < shortest || gap > longest)
+          fail($sformatf("window %0d: receivers %0d and %0d start %0d cycles apart, outside %0d to %0d", window,
+                         receiver, receiver + 1, gap, shortest, longest));
+      end
+    end
+    $display("receivers of a window start %0d to %0d cycles apart, allowed %0d to %0d", narrowest, widest,
+             shortest, longest);
+  endtask
+
   // RUNS
   task automatic run_case();
     bit sustained = test_name inside {"workload", "worst_schedule"};
@@ -1191,6 +1235,7 @@ module demod_tb;
     apply_final();
     check_case_end();
     if (sustained) begin
+      check_receiver_spacing(0);
       vector_cycles = int'((worst_latency + 31) / 32);
       $display("FIGURE vector_cycles %0d", vector_cycles);
       if (vector_cycles > VECTOR_CYCLES)
