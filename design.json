@@ -69,7 +69,7 @@
       "+test=reset_pclk +case=short",
       "+test=apb_rules +case=short",
       "+test=hop_edge +case=hop_edge",
-      "+test=worst_schedule +case=worst_schedule"
+      "+test=worst_schedule +case=worst_schedule+swap_order"
     ]
   },
   "spec": "doc/interface.rst",

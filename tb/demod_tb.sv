@@ -97,6 +97,7 @@ module demod_tb;
   // RUN STATE
   string       test_name = "";
   string       case_name = "";
+  string       later_cases = "";              // cases still to run, joined by +
   real         clk_period = 6.944;
   longint      cycle = 0;
   int          errors = 0;
@@ -409,7 +410,7 @@ module demod_tb;
         stream_cycles += 36;
     end
     register_cycles = 60 * longint'(transfers);
-    watchdog_cycles = 3 * (passes * (stream_cycles + 20000) + register_cycles) + 50000;
+    watchdog_cycles = cycle + 3 * (passes * (stream_cycles + 20000) + register_cycles) + 50000;
   endtask
 
   // REGISTER SHADOW
@@ -653,9 +654,18 @@ module demod_tb;
     endcase
   endtask
 
-  task automatic apply_setup(input bit registers_only);
+  // A table or baseline word that already holds the value of a write can be left as it is, because the
+  // tables and baselines are not reset.
+  function automatic bit already_stored(input logic [63:0] item);
+    logic [12:0] address = item[44:32];
+    return item[63:56] == WRITE && address >= BASELINE && shadow_known[address[12:2]]
+        && shadow_of(address) == (item[31:0] & stored_bits(address));
+  endfunction
+
+  task automatic apply_setup(input bit registers_only, input bit skip_stored = 1'b0);
     for (int index = 0; index < setup_count; index++)
-      if (!registers_only || setup_items[index][44:32] < BASELINE)
+      if ((!registers_only || setup_items[index][44:32] < BASELINE)
+          && !(skip_stored && already_stored(setup_items[index])))
         apply_item(setup_items[index], "setup.mem", index);
   endtask
 
@@ -1218,28 +1228,72 @@ module demod_tb;
              shortest, longest);
   endtask
 
+  // CASE LIST
+  function automatic void take_next_case();
+    int split = -1;
+
+    for (int index = 0; index < later_cases.len() && split < 0; index++)
+      if (later_cases[index] == "+")
+        split = index;
+    case_name   = split < 0 ? later_cases : later_cases.substr(0, split - 1);
+    later_cases = split < 0 ? "" : later_cases.substr(split + 1, later_cases.len() - 1);
+  endfunction
+
+  // Resets the clk domain and loads the next case. The tables and baselines keep their contents, so
+  // words that the case writes with the values they hold are left out.
+  task automatic start_later_case();
+    take_next_case();
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_monitor();
+    shadow_reset_registers();
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (20) @(negedge pclk);
+    load_case();
+    beat_limit = beat_count;
+    arm_watchdog(1, 400);
+    $display("case %s: BINS %0d, %0d windows, %0d hop beats", case_name, bin_count, window_count, hop_count);
+  endtask
+
   // RUNS
   task automatic run_case();
     bit sustained = test_name inside {"workload", "worst_schedule"};
     int vector_cycles;
+    int slowest = 0;
+    int first_burst;
 
-    check_info();
-    apply_setup(1'b0);
-    ready_mode = sustained ? READY_ALWAYS : READY_GENTLE;
-    if (test_name == "long")
-      ahead_block = 1;
-    start_samples();
-    if (test_name == "hop")
-      check_frame_ends();
-    wait_case_end();
-    apply_final();
-    check_case_end();
+    forever begin
+      check_info();
+      apply_setup(1'b0, 1'b1);
+      ready_mode = sustained ? READY_ALWAYS : READY_GENTLE;
+      if (test_name == "long")
+        ahead_block = 1;
+      first_burst = burst_count;
+      start_samples();
+      if (test_name == "hop")
+        check_frame_ends();
+      wait_case_end();
+      apply_final();
+      check_case_end();
+      if (sustained) begin
+        check_receiver_spacing(first_burst);
+        vector_cycles = int'((worst_latency + 31) / 32);
+        $display("case %s: %0d cycles a vector", case_name, vector_cycles);
+        if (vector_cycles > slowest)
+          slowest = vector_cycles;
+      end
+      if (later_cases == "" || errors != 0)
+        break;
+      start_later_case();
+      if (errors != 0)
+        break;
+    end
+
     if (sustained) begin
-      check_receiver_spacing(0);
-      vector_cycles = int'((worst_latency + 31) / 32);
-      $display("FIGURE vector_cycles %0d", vector_cycles);
-      if (vector_cycles > VECTOR_CYCLES)
-        fail($sformatf("%0d cycles a vector, the limit is %0d", vector_cycles, VECTOR_CYCLES));
+      $display("FIGURE vector_cycles %0d", slowest);
+      if (slowest > VECTOR_CYCLES)
+        fail($sformatf("%0d cycles a vector, the limit is %0d", slowest, VECTOR_CYCLES));
     end
   endtask
 
@@ -2033,8 +2087,9 @@ module demod_tb;
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = test_name;
+    if (!$value$plusargs("case=%s", later_cases))
+      later_cases = test_name;
+    take_next_case();
     for (int word = 0; word < 2048; word++) begin
       shadow[word]       = '0;
       shadow_known[word] = 1'b0;
