@@ -186,9 +186,12 @@ defined.
 The engine processes a block in at most 4,448 cycles, 139 cycles a vector,
 for every legal schedule at any ``BINS`` from 24 to 30, so it keeps up with one
 vector in 144 cycles. With eight slots each receiver takes 256 cycles of issue
-and a stall of at most 22 cycles between receivers (20 at 24 to 26 bins), and
-fewer slots take less. The time from a window's last sample beat to its
-``res_tlast`` adds the close of the last receiver, about 80 cycles.
+and a stall of at most 22 cycles between receivers (20 at 24 to 26 bins, 21 at
+27). With fewer slots ``S`` a receiver takes at most 32 × ``S`` + 22 cycles,
+except that after a window's last block the read-back for the close, ``2P`` +
+3 cycles, can set the pace when ``S`` is small, up to 2 ``P`` + ``BINS`` + 20
+cycles a receiver (80 at 30 bins). The time from a window's last sample beat
+to its ``res_tlast`` adds the close of the last receiver, about 80 cycles.
 
 Demodulation
 ------------

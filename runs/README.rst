@@ -215,3 +215,21 @@ clocks before the tree).
      -
      - 0
      - 944,613
+   * - 17_bin_swap, first sign-off
+     - 3fb8acb
+     - make signoff, failed rebuilt and record only
+     - +0.449
+     - 0
+     - +0.012
+     -
+     - 0
+     - 958,293
+   * - 17_bin_swap, record run
+     - f88f872
+     - make signoff with --record
+     - +0.449
+     - 0
+     - +0.097
+     -
+     - 0
+     - 958,520
