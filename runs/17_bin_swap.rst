@@ -235,3 +235,27 @@ within the limits of 0.30 mW idle and 25.0 mW full load.
 Beside the record run, the kit's extra DRC rules ran on its GDS, ``signoff run
 --only drc -j 4`` with a copy of signoff/demod.toml in the build folder that
 leaves out ``[decks] extra_rules = false``: 862 rules, 0 markers, 66 minutes.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean checkout of the
+commit tagged ``v1.2`` (aa9133c), beside a copy of the project's shared
+folder, took 63 minutes::
+
+    PASS  faults       5 of 5 items passed, 1092 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS demod: 32 passed; not applicable: frozen, levels
+
+The project's checks that ``make signoff`` runs after it passed: floorplan and
+scan targets, the scan shift through every chain, the four-state run, the
+power check (idle 0.1789 mW, full load 22.397 mW) and ``make bench30`` (every
+run, 141 cycles a vector in the workload and both worst schedules). The routed
+DEF is the record run's, byte for byte, and the views equal the committed
+ones. Its figures equal the record run's except those of the bench, which
+gained its new tests after the record run: mutants 29 of 30 and 19 of 20,
+coverage 99.5% of lines and 99.1% of branches, and ``power_mw`` 11.763 mW
+(11.766), since the workload run is 0.17 us longer.
+
+``.ci/run`` on a clean clone of the tag with an empty ``HOME`` passed in about
+12 minutes, ``make bench`` with ``worst_derived`` included.

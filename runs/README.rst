@@ -233,3 +233,12 @@ clocks before the tree).
      -
      - 0
      - 958,520
+   * - 17_bin_swap, release run
+     - aa9133c (tag v1.2)
+     - make signoff, clean checkout, release bars
+     - +0.449
+     - 0
+     - +0.097
+     -
+     - 0
+     - 958,520
