@@ -240,8 +240,7 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean checkout of the
-commit tagged ``v1.2`` (aa9133c), beside a copy of the project's shared
-folder, took 63 minutes::
+commit tagged ``v1.2`` (aa9133c) took 63 minutes::
 
     PASS  faults       5 of 5 items passed, 1092 s
     PASS  record       16 of 16 items passed, 0 s
