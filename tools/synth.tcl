@@ -33,7 +33,8 @@ read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_SOURCES)
 link_design
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out_dir/stages
+# High effort builds the netlist twice and keeps the better; at this size it takes about 90 s.
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/$::env(SYNTH_TOP).v
 
 # REPORTS
