@@ -18,7 +18,8 @@ SHELL := bash
 
 include tools/flow.mk
 
-.PHONY: synth floorplan global place cts global_route route gds picture pictures clock_report check equiv ci-flow \
+.PHONY: synth floorplan global place cts global_route route gds picture pictures clock_report clock-check census sram-paths check \
+	equiv ci-flow \
 	signoff-early ci ci-signoff signoff clean FORCE
 
 synth: $(NETLIST)
@@ -67,8 +68,8 @@ $(SUMS)/macros.sum: $(LAYOUT)/1_floorplan.odb flow/macros.tcl $(COMMON) FORCE
 $(LAYOUT)/2_macros.odb: $(SUMS)/macros.sum
 	$(call logged,$(call lay_out,flow/macros.tcl),macros)
 
-$(SUMS)/pins.sum: $(LAYOUT)/2_macros.odb flow/pins.tcl $(COMMON) FORCE
-	@$(call remember,$@,$(LAYOUT)/2_macros.odb flow/pins.tcl $(COMMON))
+$(SUMS)/pins.sum: $(LAYOUT)/2_macros.odb flow/pins.tcl flow/pin_places.tcl $(COMMON) FORCE
+	@$(call remember,$@,$(LAYOUT)/2_macros.odb flow/pins.tcl flow/pin_places.tcl $(COMMON))
 
 $(LAYOUT)/3_pins.odb: $(SUMS)/pins.sum
 	$(call logged,$(call lay_out,flow/pins.tcl),pins)
@@ -142,8 +143,30 @@ $(FINAL)/$(TOP).gds: $(SUMS)/gds.sum
 	$(call logged,klayout -zz -r flow/gds.py -rd def_file=$(FINAL)/$(TOP).def -rd gds_file=$@ -rd design_name=$(TOP),gds)
 
 # REPORTS
-$(REPORTS)/clock.rpt: $(LAYOUT)/9_cts.odb flow/clock_report.tcl
-	$(call logged,$(call lay_out,flow/clock_report.tcl),clock_report)
+# The clock report reads the routed block on the routed repair's parasitics, prints every sink, each SRAM
+# against its planned arrival and the idle trees against theirs, and fails where the plan is missed.
+$(REPORTS)/clock.rpt: $(FINAL)/$(TOP).def flow/clock_report.tcl
+	$(call logged,$(call lay_out,flow/clock_report.tcl),clock_report) || (cat $@; false)
+	@cat $@
+
+# The same report on the routed block as it stands, without rebuilding it.
+clock-check:
+	$(call logged,$(call lay_out,flow/clock_report.tcl),clock_report) || (cat $(REPORTS)/clock.rpt; false)
+	@tail -3 $(REPORTS)/clock.rpt
+
+# The SRAMs' paths on a routed stage, before the routed repair pads them unless STAGE names another.
+STAGE ?= 11_route
+sram-paths: $(LAYOUT)/$(STAGE).odb flow/sram_paths.tcl
+	$(call logged,SRAM_PATHS_STAGE=$(STAGE) $(call lay_out,flow/sram_paths.tcl),sram_paths)
+	@cat $(REPORTS)/sram_paths_$(STAGE).rpt
+
+# Cells that the layout steps put in, by class and stage, with the hold cells by the endpoint they pad.
+census: $(REPORTS)/census.rpt
+
+$(REPORTS)/census.rpt: $(FINAL)/$(TOP).def flow/repair_census.py flow/hold_census.tcl
+	$(call logged,$(call lay_out,flow/hold_census.tcl),hold_census)
+	python3 flow/repair_census.py --layout $(LAYOUT) --final $(FINAL)/$(TOP).def \
+		--hold $(REPORTS)/hold_census.rpt --out $@ > /dev/null
 	@cat $@
 
 # PICTURES
@@ -211,7 +234,7 @@ signoff: gds netlist views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF)' $(LOGS)/signoff.log; exit $$status
 	$(MAKE) check CHECK_STAGE=8_placed
-	$(MAKE) scan-sim four-state power-ratio bench30
+	$(MAKE) scan-sim four-state power-ratio bench30 clock_report census check-pins
 
 clean:
 	rm -rf $(BUILD)/synth $(LAYOUT) $(SUMS) $(LOGS) $(REPORTS) $(FINAL) $(BUILD)/equiv $(BUILD)/placed.png \
@@ -225,3 +248,11 @@ include tools/views.mk
 .PHONY: pin-table
 pin-table: $(FINAL)/$(TOP).def flow/pin_table.py
 	python3 flow/pin_table.py --def $< --doc doc/integration.rst
+
+# PIN CHECK
+# The built abstract keeps the signal pins of release 1.2 (commit aa9133c), shape for shape.
+RELEASED_PINS := aa9133c
+.PHONY: check-pins
+check-pins: $(VIEWS)/$(TOP).lef flow/pin_places.py
+	git show $(RELEASED_PINS):views/$(TOP).lef > $(VIEWS)/released_1.2.lef
+	python3 flow/pin_places.py --lef $(VIEWS)/released_1.2.lef --release 1.2 --check $(VIEWS)/$(TOP).lef

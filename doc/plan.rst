@@ -292,9 +292,10 @@ At 24 bins it gave 46,458 cells, the nearest to the estimate that the accepted
 range allows, so ``BINS`` is 24: 16 drive, 4 stylus and 4 listen bins, in six
 slots (run record 01).
 
-Since group clock gates replaced the hold multiplexers after freeze, the design
-at 24 bins synthesizes to 38,838 logic cells and 8,030 registers (run record
-12). That count is the design's size; nothing was added or left out to move
+Since group clock gates replaced the hold multiplexers after freeze, and the
+swap moved single bins (release 1.2), the design at 24 bins synthesizes to
+40,160 logic cells and 8,149 registers, 8,060 on ``clk`` and 89 on ``pclk``
+(run record 18). That count is the design's size; nothing was added or left out to move
 it. The estimate left out most of the storage outside the register file and
 the banks: the three frequency tables (720 bits), the thresholds (512), the
 schedule (256), the 16-entry result FIFO with its extra entry (about 1,100) and
@@ -314,9 +315,10 @@ gate that high in the tree loses the tree's insertion delay from its enable's
 cycle.
 
 The sample-bus pin registers sit on the free clock behind their own gate,
-enabled by ``smp_valid``. Each beat passes two staging registers before the
-sample buffer write, so the engine gate is open before the first beat of a
-frame needs it, and no beat is lost on leaving idle.
+enabled by ``smp_valid``. The root gate's enable flop also takes ``smp_valid``
+straight from the port, so a beat that the pin registers capture at edge N
+opens the root gate for edge N+1, where the first of two staging registers
+takes it. No beat is lost on leaving idle, even with beats back to back.
 
 Below the root gate, register groups with an enable (register-file bins, lane
 pipelines, register groups, FIFO entries, sums) have their own gates. So do
@@ -337,9 +339,8 @@ The clock tree is laid out for the power it draws in each state:
   crossing's synchronizers) sit in two rows beside the ``clk`` pin, so that
   about 0.4 mm of clock wire toggles in idle.
 * The ``pclk`` registers sit in a 200 × 200 um region at the APB pins.
-* Both idle trees are built from the two smallest buffers. The free-running
-  loads are clocked about 0.3 ns before the gated registers, and hold repair
-  pads the few paths between them.
+* Both idle trees are built from the two smallest buffers, and padded with
+  ``buf_1`` stages to the arrivals planned below.
 * The rest of the tree uses buffers from ``buf_1`` up, with a slew aim of 0.15
   ns at the slow corner, and registers are placed in lines by their clock, so
   that a gated net spans less of the core.
@@ -348,6 +349,155 @@ With the root gate open, the tree from the root gate to the group gates runs
 in every cycle. It reaches the group gates, eight SRAMs and 207 registers that
 load in nearly every engine cycle or need a late enable. Everything below a
 group gate runs only in the cycles its enable passes.
+
+Clock plan
+~~~~~~~~~~
+
+An arrival below is the mean of a sink's early and late clock latency at the
+slow corner, measured against the mean arrival of the 8,060 ``clk`` registers.
+The clock tree stage sets each planned sink on estimated wires, and the routed
+repair trims the SRAM clocks again on extracted wires. ``make clock_report``
+reads the routed block and fails when a sink leaves its window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Planned arrival
+     - Window
+   * - Clock pin of each SRAM (TT0 to TT3, BANK0, BANK1, SB, BL)
+     - −1.00 ns
+     - ±0.10 ns
+   * - Free-running ``clk`` registers (root enable, reset synchronizer,
+       sample-bus pin registers, crossing synchronizers), as a mean
+     - −0.10 ns
+     - ±0.10 ns
+   * - ``pclk`` registers, all 89
+     - one arrival
+     - spread at most 0.15 ns
+
+Each SRAM's clock sets three kinds of path. Its read data leaves the macro
+about 5.5 ns after its clock at the slow corner and goes to capture registers
+on the engine tree, so every picosecond of early clock adds to the read paths'
+setup slack. Its address, data and enables come from registers on the same
+tree, so an early clock takes the same from their setup slack, which is 3.5 to
+4 ns. Their hold is what binds. The macro holds its inputs for 0.39 ns after
+its clock at the fast corner, while a launch register near the mean delivers a
+new value about 0.2 ns after its own clock, and the constraints add 0.05 ns of
+hold uncertainty. An SRAM clocked at the mean would need a hold cell on every
+input, and the routed repair keeps 0.1 ns of margin on top. A clock arrival on
+this tree scales by about 0.4 from the slow to the fast corner, so the clock
+must come about 1 ns early at the slow corner before the inputs meet hold
+unpadded.
+
+We derived each window from the SRAM's own paths on a routed layout with
+every SRAM at −1.00 ns, before the routed repair padded anything (``make
+sram-paths``, run record 18, run A). The latest arrival keeps the worst input
+at 0.1 ns of hold slack at the fast corner, scaled back to the slow corner by
+that SRAM's own ratio of fast to slow arrival. The read path keeps 0.5 ns of
+setup slack up to the second bound, and the inputs keep 0.5 ns of setup slack
+down to the earliest arrival. The plan lies at least 0.05 ns before the hold
+bound, on a step of 0.05 ns, except where the tree cannot reach that early:
+TT3's clock comes from a trunk buffer at the root gate 2.3 mm away and arrives
+at −1.05 ns with no chain buffer, so its latest inputs keep a few hold cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Arrival in run A, slow / fast
+     - Worst input hold, fast
+     - Latest for hold
+     - Latest for read
+     - Earliest for input setup
+     - Plan
+   * - TT0
+     - −1.178 / −0.457
+     - 0.160
+     - −1.02
+     - −0.42
+     - −4.15
+     - −1.10
+   * - TT1
+     - −1.006 / −0.403
+     - 0.096
+     - −1.02
+     - +0.33
+     - −4.63
+     - −1.10
+   * - TT2
+     - −1.017 / −0.394
+     - 0.101
+     - −1.01
+     - −0.45
+     - −4.56
+     - −1.10
+   * - TT3
+     - −1.048 / −0.389
+     - 0.079
+     - −1.11
+     - −0.30
+     - −4.51
+     - −1.05
+   * - BANK0
+     - −0.907 / −0.373
+     - 0.159
+     - −0.76
+     - −0.38
+     - −4.04
+     - −0.85
+   * - BANK1
+     - −0.972 / −0.395
+     - 0.076
+     - −1.03
+     - −0.30
+     - −3.94
+     - −1.10
+   * - SB
+     - −1.051 / −0.408
+     - 0.110
+     - −1.03
+     - +0.03
+     - −4.19
+     - −1.10
+   * - BL
+     - −1.001 / −0.409
+     - 0.237
+     - −0.67
+     - −0.38
+     - −4.20
+     - −0.75
+
+The worst input of every SRAM is a write data bit (``A_DIN``) from a register
+near the mean. The window of ±0.10 ns is what the routed wires move a clock pin
+after the repair's last trim, with room. Each SRAM clock pin has a ``buf_8``
+driver of its own beside the pin and a ``buf_8`` repeater at the tree net that
+feeds it, so that the wire between them is driven hard. Chain buffers
+(``buf_1``, about 0.086 ns each at the slow corner) ahead of the driver set the
+arrival. The nets nearest the SRAMs arrive too late for the plan, so the
+repeater of a far SRAM sits at a trunk buffer beside the root gate, or at the
+first buffer below it.
+
+The free-running ``clk`` registers include ``pin_frame`` and ``pin_valid``,
+which capture the sample bus. The sign-off holds every register on a port path
+within 0.5 ns of the mean (``port_skew_ns``), and we hold it to 0.40 ns as a
+goal. Release 1.2 clocked these eight registers 0.37 ns early: the tree
+builder had padded them to the gated registers' latency with large buffers,
+which the resize of the idle tree to the smallest buffers shortened. They are
+now padded with ``buf_1`` stages at the ``clk`` pin to 0.10 ns before the mean.
+That keeps them inside the port budget with room for a top-level change, and
+early rather than late, so that the root gate's enable flop, which is among
+them, still opens the gate well ahead of the gated registers' edge. Each stage
+toggles in idle and costs about 1 uW there.
+
+``pclk`` feeds 45 free registers and, through the APB request gate, 44 that
+load only during a transfer. In release 1.2 the tree builder gave the gated
+registers one buffer level more than the free ones, and the resize of the idle
+tree left that level a ``buf_1`` behind the gate itself, so the gated registers
+came 0.5 ns after the free ones. The free branch is now padded at its root to
+the gated registers' mean, and a leaf more than 0.07 ns before the latest leaf
+gets one more buffer. The ``pclk`` period is 20.8 ns, so the spread limit of
+0.15 ns serves the port budgets and the shift mode, not the internal paths.
 
 Resets and crossings
 --------------------

@@ -208,3 +208,41 @@ proc macro_faults {} {
     }
     return $faults
 }
+
+# PARASITICS
+# The sign-off extracts with the kit's nominal rules and takes the slow corner's wires as that capacitance
+# times 1.12 and the fast corner's times 0.88. The repair reads the same, because the nominal extraction
+# alone left paths up to 0.3 ns better than the sign-off saw them.
+proc read_corner_parasitics {{prefix eco}} {
+    extract_parasitics -ext_model_file $::kit_platform/IHP_rcx_patterns.rules
+    set nominal_spef [file join $::build_dir layout ${prefix}_nominal.spef]
+    write_spef $nominal_spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set source [open $nominal_spef]
+        set corner_spef [file join $::build_dir layout ${prefix}_$corner.spef]
+        set target [open $corner_spef w]
+        set scaled 0
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT 1 PF} $line]} {
+                set line "*C_UNIT $scale PF"
+                incr scaled
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        if {$scaled != 1} {
+            error "$nominal_spef has no capacitance unit of 1 PF in its header"
+        }
+        read_spef -corner $corner $corner_spef
+    }
+
+    # Port delays count from the register nearest the mean clock arrival, which the sign-off picks on the
+    # extracted wires. Picked on the estimated wires, it was a pclk register 0.1 ns late at the fast corner,
+    # which hid a hold slack of 0.012 ns on the APB inputs. The loads in the constraints then need the
+    # parasitics again.
+    read_constraints $::func_sdc
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join $::build_dir layout ${prefix}_$corner.spef]
+    }
+}

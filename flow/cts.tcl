@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, balanced apart from the registers. Their clock
-# pins are taken off before the tree is built and hung on the register tree's leaves after it.
+# pins are taken off before the tree is built and hung on the register tree after it, at their planned
+# arrivals.
 set sram_clocks {}
 foreach {name master path place orientation} $macro_plan {
     set pin [[find_macro $name] findITerm A_CLK]
@@ -18,65 +19,12 @@ foreach {name master path place orientation} $macro_plan {
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 
-# leaf nets of the tree below a net, with their load counts and driver places
-proc tree_leaves {net} {
-    set leaves {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        set loads 0
-        set buffered 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] in $::clock_buffers} {
-                lappend pending [[$inst findITerm X] getNet]
-                incr buffered
-            } else {
-                incr loads
-            }
-        }
-        if {$loads > 0 && $buffered == 0} {
-            set driver [$net getFirstOutput]
-            lappend leaves [list $net $loads [[$driver getInst] getLocation]]
-        }
-    }
-    return $leaves
-}
-
-foreach {pin net} $sram_clocks {
-    set pin_box [$pin getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    foreach leaf [tree_leaves $net] {
-        lassign $leaf leaf_net loads place
-        if {$loads >= $clock_cluster_size} continue
-        set distance [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $leaf_net $distance]
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf of [$net getName] has room for [[$pin getInst] getName]"
-    }
-    $pin connect [lindex $best 0]
-    puts [format "%-40s on %-24s %7.1f um from its driver" [[$pin getInst] getName] [[lindex $best 0] getName] \
-        [microns [lindex $best 1]]]
-
-    # The leaf may be built of the smallest buffer, too weak for the SRAM's clock wire.
-    set driver [[[lindex $best 0] getFirstOutput] getInst]
-    if {[lsearch $clock_buffers [[$driver getMaster] getName]] < [lsearch $clock_buffers $sram_leaf_buffer]} {
-        $driver swapMaster [[ord::get_db] findMaster $sram_leaf_buffer]
-    }
-}
-
 # IDLE CLOCK TREES
 # The free-running part of clk and the pclk tree toggle in idle. The tree builder pads the free-running loads
 # up to the gated registers' latency with large buffers behind small ones, and gives pclk's few registers
 # large buffers too. Both trees are rebuilt from the smallest buffers on their own wires: a buffer that drives
-# one buffer becomes the weakest, one that drives registers the next size up. The free-running loads then come
-# some 0.3 ns before the gated registers, which hold repair below pays for on the few paths between them.
+# one buffer becomes the weakest, one that drives registers the next size up. That takes some 0.3 ns out of
+# the free-running loads' latency, and the clock plan below puts it back with chain buffers.
 proc idle_tree_buffers {net through_gates} {
     set found {}
     set pending [list $net]
@@ -121,13 +69,222 @@ foreach {port through_gates} {clk 0 pclk 1} {
 }
 detailed_placement
 
+# CLOCK PLAN
+# Arrivals are set to the plan (Clocks) at the slow corner, against the mean arrival of the clk registers,
+# on the placement's wire estimates. Each step measures, changes one thing and measures again.
+source [file join [file dirname [info script]] clock_plan.tcl]
+estimate_parasitics -placement
+
+set clk_mean [register_mean clk]
+puts [format "clk registers: mean arrival %.3f ns at the slow corner" $clk_mean]
+
+# FREE-RUNNING CLK LOADS
+# Everything on the clk port but the root gate, padded with the chain buffer to the planned arrival.
+set clk_net [[$block findBTerm clk] getNet]
+set free_loads {}
+foreach iterm [$clk_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne [[sta::sta_to_db_inst [get_cells u_root_gate.u_cell]] getName]} {
+        lappend free_loads $iterm
+    }
+}
+set free_sinks [sinks_below $clk_net 0]
+set added [llength [pad_to $free_loads $free_sinks clk [expr {$clk_mean + $free_clock_plan}] $idle_chain_buffer \
+    clkplan_free]]
+puts [format "free-running clk loads: %d sinks at %+.3f ns from the mean after %d buffers" [llength $free_sinks] \
+    [expr {[sinks_mean $free_sinks clk] - $clk_mean}] $added]
+
+# PCLK
+# The registers behind the APB request gate come the gate's delay after the free ones. The free branch is
+# padded to the gated registers' mean, and each leaf then to the latest leaf.
+set pclk_net [[$block findBTerm pclk] getNet]
+set gate_loads {}
+set pclk_free_loads {}
+foreach iterm [$pclk_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gate_loads $iterm
+    } else {
+        lappend pclk_free_loads $iterm
+    }
+}
+set gated_sinks {}
+foreach iterm $gate_loads {
+    lappend gated_sinks {*}[sinks_below [[[$iterm getInst] findITerm GCLK] getNet] 1]
+}
+set pclk_free_sinks [sinks_below $pclk_net 0]
+if {[llength $gated_sinks] && [llength $pclk_free_sinks]} {
+    pad_to $pclk_free_loads $pclk_free_sinks pclk [sinks_mean $gated_sinks pclk] $idle_chain_buffer \
+        clkplan_pclk
+}
+# leaf nets of pclk with their register sinks
+set pclk_leaves {}
+foreach iterm [sinks_below $pclk_net 1] {
+    dict lappend pclk_leaves [[$iterm getNet] getName] $iterm
+}
+set latest 0
+dict for {name sinks} $pclk_leaves {
+    set latest [expr {max($latest, [sinks_mean $sinks pclk])}]
+}
+set leaf_index 0
+dict for {name sinks} $pclk_leaves {
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+    }
+    pad_to $loads $sinks pclk $latest $idle_leaf_buffer clkplan_pclk_leaf[incr leaf_index] $pclk_leaf_tolerance
+}
+set pclk_times [lmap iterm [sinks_below $pclk_net 1] { slow_arrival [sta_pin $iterm] pclk }]
+puts [format "pclk registers: %.3f to %.3f ns at the slow corner, spread %.3f ns" \
+    [tcl::mathfunc::min {*}$pclk_times] [tcl::mathfunc::max {*}$pclk_times] \
+    [expr {[tcl::mathfunc::max {*}$pclk_times] - [tcl::mathfunc::min {*}$pclk_times]}]]
+
+# SRAM CLOCKS
+# Each SRAM clock pin gets a driver of its own beside the pin, and a repeater at the net of the engine tree
+# that feeds it, so that the wire between them is driven hard. The net is the one whose arrival, with that
+# pair, comes nearest below the planned arrival; a measured miss late takes the next earlier net, up to six
+# times. Chain buffers ahead of the driver then bring the pin up to the plan. A trunk buffer beside the root
+# gate feeds the SRAMs that no nearby net of the tree reaches early enough.
+set root_gate [sta::sta_to_db_inst [get_cells u_root_gate.u_cell]]
+set engine_net [[$root_gate findITerm GCLK] getNet]
+set trunk [odb::dbInst_create $block [$db findMaster $sram_driver] clkplan_sram_trunk]
+set trunk_net [odb::dbNet_create $block clkplan_sram_trunk_net]
+$trunk_net setSigType CLOCK
+[$trunk findITerm X] connect $trunk_net
+lassign [$root_gate getLocation] root_x root_y
+$trunk setLocation $root_x [expr {$root_y + [[$root_gate getMaster] getHeight]}]
+$trunk setPlacementStatus PLACED
+move_input [$trunk findITerm A] $engine_net
+estimate_parasitics -placement
+
+set sram_buffers {}
+set sram_chains [dict create]
+foreach {pin net} $sram_clocks {
+    set inst [$pin getInst]
+    set name ""
+    foreach {label master path place orientation} $macro_plan {
+        if {[find_macro $label] eq $inst} { set name $label }
+    }
+    set target [expr {$clk_mean + [dict get $sram_clock_plan $name]}]
+    lassign [iterm_center $pin] pin_x pin_y
+
+    # candidates: nets between buffers of the engine tree, with room for one more load
+    set candidates {}
+    foreach candidate [tree_nets $net] {
+        set loads 0
+        foreach iterm [$candidate getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} { incr loads }
+        }
+        if {$loads >= $clock_cluster_size || [llength [register_loads $candidate]]} continue
+        set source [$candidate getFirstOutput]
+        if {$source eq "NULL" || [$source getInst] in $sram_buffers} continue
+        if {[string match clkplan_* [[$source getInst] getName]] && $candidate ne $trunk_net} continue
+        lassign [iterm_center $source] x y
+        set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        if {$distance > $sram_reach && $candidate ne $trunk_net} continue
+        lappend candidates [list $candidate [slow_arrival [sta_pin $source] clk] $distance $x $y]
+    }
+    # the driver stands beside the pin, outside the macro's halo; the chain is built on the nearest
+    # candidate and moved to the picked one below
+    set box [$inst getBBox]
+    set halo [dbu [expr {$macro_halo + 2}]]
+    set driver_y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $halo : [$box yMax] + $halo}]
+    set nearest [lindex [lsort -real -index 2 $candidates] 0]
+    $pin connect [lindex $nearest 0]
+    set driver [insert_buffer -buffer_cell $sram_driver -load_pins [list [sta_pin $pin]] \
+        -location [list [microns $pin_x] [microns $driver_y]] -buffer_name clkplan_${name}_driver \
+        -net_name clkplan_${name}_pin_net]
+    set driver [$block findInst [get_full_name $driver]]
+    set repeater [insert_buffer -buffer_cell $sram_driver -load_pins [list [sta_pin [$driver findITerm A]]] \
+        -location [list [microns [lindex $nearest 3]] [microns [lindex $nearest 4]]] \
+        -buffer_name clkplan_${name}_repeater -net_name clkplan_${name}_wire_net]
+    set repeater [$block findInst [get_full_name $repeater]]
+    set input [$repeater findITerm A]
+    lappend sram_buffers $driver $repeater
+
+    set bias [expr {2 * $sram_driver_delay}]
+    set tried {}
+    set best ""
+    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+        set pick ""
+        foreach candidate $candidates {
+            lassign $candidate candidate_net arrival distance
+            if {$candidate_net in $tried} continue
+            set guess [expr {$arrival + $bias + $sram_wire_delay * $distance}]
+            if {$guess > $target + $plan_tolerance} continue
+            if {$pick eq "" || $guess > [lindex $pick 1]} {
+                set pick [list $candidate_net $guess {*}[lrange $candidate 1 end]]
+            }
+        }
+        if {$pick eq ""} break
+        lassign $pick candidate_net guess arrival distance x y
+        lappend tried $candidate_net
+        move_input $input $candidate_net
+        $repeater setLocation $x $y
+        estimate_parasitics -placement
+        set measured [slow_arrival [sta_pin $pin] clk]
+        puts [format "%-5s attempt %d: %-28s %6.1f um, %.3f ns (target %.3f)" $name $attempt \
+            [$candidate_net getName] $distance $measured $target]
+        if {$measured <= $target + $plan_tolerance} {
+            set best [list $candidate_net $x $y]
+            break
+        }
+        set bias [expr {$bias + $measured - $guess}]
+    }
+    # where no net arrives early enough, the earliest stays, and the clock report judges the miss
+    if {$best eq ""} {
+        set earliest [lindex [lsort -real -index 1 $candidates] 0]
+        set best [list [lindex $earliest 0] [lindex $earliest 3] [lindex $earliest 4]]
+        puts "$name: no net of the engine tree within $sram_reach um arrives before the plan; the earliest is taken"
+    }
+    lassign $best candidate_net x y
+    move_input $input $candidate_net
+    $repeater setLocation $x $y
+    estimate_parasitics -placement
+    set chain [pad_to [list [$driver findITerm A]] [list $pin] clk $target $idle_chain_buffer \
+        clkplan_${name}_delay]
+    dict set sram_chains $name [list $pin $driver $chain]
+    puts [format "%-5s on %s with %d chain buffers: %+.3f ns from the mean (plan %+.3f)" $name \
+        [$candidate_net getName] [llength $chain] [expr {[slow_arrival [sta_pin $pin] clk] - $clk_mean}] \
+        [dict get $sram_clock_plan $name]]
+}
+detailed_placement
+
+# Legalizing moves the new buffers and the registers' mean moves with the loads on the tree: each SRAM
+# is brought back to its plan against the new mean, one chain buffer more or less at a time.
+estimate_parasitics -placement
+set clk_mean [register_mean clk]
+dict for {name chain_entry} $sram_chains {
+    lassign $chain_entry pin driver chain
+    set target [expr {$clk_mean + [dict get $sram_clock_plan $name]}]
+    for {set step 0} {$step < 4} {incr step} {
+        set error [expr {[slow_arrival [sta_pin $pin] clk] - $target}]
+        if {$error > $plan_tolerance && [llength $chain]} {
+            unbuffer [lindex $chain end]
+            set chain [lrange $chain 0 end-1]
+        } elseif {$error < -$plan_tolerance} {
+            lappend chain {*}[pad_to [list [$driver findITerm A]] [list $pin] clk $target $idle_chain_buffer \
+                clkplan_${name}_delay]
+            break
+        } else {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "%-5s with %d chain buffers: %+.3f ns from the mean (plan %+.3f)" $name [llength $chain] \
+        [expr {[slow_arrival [sta_pin $pin] clk] - $clk_mean}] [dict get $sram_clock_plan $name]]
+}
+detailed_placement
+global_connect
+
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again on the tree.
+# Hold waits for the routed repair: padded here on estimated wires, three in four hold cells of a trial
+# stood more than their own delay above the margin once the block was routed (record 18).
 set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [file join $build_dir reports cts_placement.rpt]
 

@@ -2,42 +2,64 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 11_route built
 
-# PARASITICS
-# The sign-off extracts with the kit's nominal rules and takes the slow corner's wires as that capacitance
-# times 1.12 and the fast corner's times 0.88. The repair reads the same, because the nominal extraction
-# alone left paths up to 0.3 ns better than the sign-off saw them.
-proc read_corner_parasitics {} {
-    extract_parasitics -ext_model_file $::kit_platform/IHP_rcx_patterns.rules
-    set nominal_spef [file join $::build_dir layout eco_nominal.spef]
-    write_spef $nominal_spef
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set source [open $nominal_spef]
-        set corner_spef [file join $::build_dir layout eco_$corner.spef]
-        set target [open $corner_spef w]
-        set scaled 0
-        while {[gets $source line] >= 0} {
-            if {[regexp {^\*C_UNIT 1 PF} $line]} {
-                set line "*C_UNIT $scale PF"
-                incr scaled
-            }
-            puts $target $line
-        }
-        close $source
-        close $target
-        if {$scaled != 1} {
-            error "$nominal_spef has no capacitance unit of 1 PF in its header"
-        }
-        read_spef -corner $corner $corner_spef
-    }
+# SRAM CLOCKS
+# The tree stage set each SRAM clock pin to its plan on estimated wires. On the routed wires a pin can
+# stand apart from the registers' mean by another few tens of picoseconds, so each one that misses its plan
+# by more than the tolerance gets chain buffers put in or taken out ahead of its driver, one for each chain
+# buffer's delay. The nets it touches are routed again with the repair's.
+source [file join [file dirname [info script]] clock_plan.tcl]
+proc update_parasitics {} {}
 
-    # Port delays count from the register nearest the mean clock arrival, which the sign-off picks on the
-    # extracted wires. Picked on the estimated wires, it was a pclk register 0.1 ns late at the fast corner,
-    # which hid a hold slack of 0.012 ns on the APB inputs. The loads in the constraints then need the
-    # parasitics again.
-    read_constraints $::func_sdc
-    foreach corner {slow fast} {
-        read_spef -corner $corner [file join $::build_dir layout eco_$corner.spef]
+proc retune_sram_clocks {tolerance} {
+    set touched {}
+    set mean [register_mean clk]
+    foreach {label master path place orientation} $::macro_plan {
+        set pin [[find_macro $label] findITerm A_CLK]
+        set driver [[[$pin getNet] getFirstOutput] getInst]
+        set target [expr {$mean + [dict get $::sram_clock_plan $label]}]
+        set error [expr {[slow_arrival [sta_pin $pin] clk] - $target}]
+        set steps 0
+        if {abs($error) > $tolerance} {
+            set steps [expr {-round($error / $::chain_buffer_delay)}]
+        }
+        # the chain buffers ahead of the driver, nearest first
+        set chain {}
+        set net [[$driver findITerm A] getNet]
+        while {[string match clkplan_${label}_delay* [[[$net getFirstOutput] getInst] getName]]} {
+            set buffer [[$net getFirstOutput] getInst]
+            lappend chain $buffer
+            set net [[$buffer findITerm A] getNet]
+        }
+        lassign [$driver getLocation] x y
+        for {set step 0} {$step < $steps} {incr step} {
+            set inst [insert_buffer -buffer_cell $::idle_chain_buffer \
+                -load_pins [list [sta_pin [$driver findITerm A]]] -location [list [microns $x] [microns $y]] \
+                -buffer_name clkplan_${label}_delay_buf -net_name clkplan_${label}_delay_net]
+            lappend touched [[[[ord::get_db_block] findInst [get_full_name $inst]] findITerm A] getNet]
+        }
+        for {set step 0} {$step < -$steps && [llength $chain]} {incr step} {
+            set buffer [lindex $chain 0]
+            set chain [lrange $chain 1 end]
+            set input_net [[$buffer findITerm A] getNet]
+            unbuffer $buffer
+            lappend touched $input_net
+        }
+        puts [format "%-5s %+.3f ns from the mean, plan %+.3f: %+d chain buffers" $label \
+            [expr {$error + $target - $mean}] [dict get $::sram_clock_plan $label] $steps]
     }
+    return $touched
+}
+
+# largest distance of an SRAM clock pin from its plan
+proc sram_clock_error {} {
+    set mean [register_mean clk]
+    set largest 0
+    foreach {label master path place orientation} $::macro_plan {
+        set pin [[find_macro $label] findITerm A_CLK]
+        set error [expr {[slow_arrival [sta_pin $pin] clk] - $mean - [dict get $::sram_clock_plan $label]}]
+        set largest [expr {max($largest, abs($error))}]
+    }
+    return $largest
 }
 
 read_corner_parasitics
@@ -49,14 +71,15 @@ report_worst_slack -max > $eco_report
 report_worst_slack -min >> $eco_report
 
 # REPAIR ROUNDS
-# The sign-off reads hold at the fast corner a few picoseconds above this repair. The margin keeps the SRAM
-# inputs, the block's nearest hold paths, at release 1.0's 0.076 ns or more. Routing the repaired nets moves
-# their parasitics, so each round reads the new routes again, and another round follows while setup misses
-# or hold stays below the aim.
+# Hold is repaired only here, on the extracted wires. The sign-off reads hold at the fast corner a few
+# picoseconds above this repair, and the margin keeps every end at release 1.0's 0.076 ns or more. Routing
+# the repaired nets moves their parasitics, so each round reads the new routes again, and another round
+# follows while setup misses, hold stays below the aim or an SRAM clock pin lies near the edge of its window.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.1
 set eco_hold_aim 0.09
 set eco_rounds 3
+set sram_retune_limit 0.08              ;# ns from the plan past which a later round trims an SRAM clock again
 set block [ord::get_db_block]
 remove_fillers
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -64,8 +87,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    # The first round aims each SRAM clock at its plan. A chain buffer moves a pin by more than its own
+    # delay once its wires are routed, so later rounds act only near the window's edge, which keeps them
+    # from trimming to and fro.
+    set retuned [retune_sram_clocks [expr {$round == 1 ? $plan_tolerance : $sram_retune_limit}]]
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 
     # Cells that kept their master stay where they are, so that only the changed cells and their nets are
     # routed again.
@@ -90,6 +117,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     check_placement -verbose -report_file_name [file join $build_dir reports eco_placement.rpt]
 
     set nets [dict create]
+    foreach net $retuned {
+        dict set nets [$net getName] $net
+    }
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -112,8 +142,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     read_corner_parasitics
     set setup [worst_slack -max]
     set hold [worst_slack -min]
-    puts [format "round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
-    if {$setup >= 0 && $hold >= $eco_hold_aim} {
+    puts [format "round %d: setup %.3f ns, hold %.3f ns, SRAM clocks within %.3f ns of the plan" $round $setup $hold \
+        [sram_clock_error]]
+    if {$setup >= 0 && $hold >= $eco_hold_aim && [sram_clock_error] <= $sram_retune_limit} {
         break
     }
 }

@@ -168,7 +168,10 @@ foreach {lane table} {0 TT0 1 TT1 2 TT2 3 TT3} {
         $table [microns [expr {$x1 - $x0}]] $lane_depth]
 }
 
-# Registers are placed in lines by clock, so that each gated net spans less of the core.
+# Registers are placed in lines by clock, so that each gated net spans less of the core. The timing-driven
+# placer also takes out synthesis's buffers and buffers and sizes the nets as it spreads the cells (some
+# 8,500 small buffers and inverters). Left to repair_design and setup repair after placement instead, the
+# same nets took some 5,000 slew and fanout buffers of larger sizes and 1% more cell area (record 18).
 eval $placement_settings
 global_placement -timing_driven -density $place_density
 
