@@ -10,10 +10,15 @@ design = "design.json"
 figure = "bench_max_vector_cycles"
 max = 144
 
-# Release 1.1 recovers power: the workload's power may not rise above release 1.0's.
+# Release 1.3 recovers area and power on release 1.2's RTL: the workload's power may not rise above
+# release 1.2's, and the port registers keep 0.1 ns of the sign-off's 0.5 ns for the top level.
 [[goal]]
 figure = "power_mw"
-max = 18.889
+max = 11.766
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.40
 
 [files]
 synth = "build/flow/synth/demod.v"
@@ -127,6 +132,13 @@ command = "make power-ratio -o build/flow/final/demod.v CHECKS=build/faults/powe
 says = "power ratio fail"
 needs = ["build/flow/final/demod.odb", "build/flow/final/demod.v"]
 release = true
+
+# The clock report reads the routed block as it stands, so a wrong plan value is enough to fail it.
+[[fault]]
+patch = "signoff/faults/sram_clock_plan.patch"
+command = "make clock-check"
+says = "TT0 clock arrives"
+needs = ["build/flow/final/demod.odb", "build/flow/layout/eco_slow.spef", "build/flow/layout/eco_fast.spef"]
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models are the ones that make views writes from the routed database.
