@@ -210,10 +210,43 @@ proc macro_faults {} {
 }
 
 # PARASITICS
+# cut layers of the technology LEF with their resistance per cut
+proc cut_resistances {} {
+    set found {}
+    set layer ""
+    set cut 0
+    set file [open $::tech_lef]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            lappend found $layer $ohms
+            set cut 0
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $file
+    if {[llength $found] == 0} {
+        error "$::tech_lef gives no cut layer a resistance"
+    }
+    return $found
+}
+
 # The sign-off extracts with the kit's nominal rules and takes the slow corner's wires as that capacitance
 # times 1.12 and the fast corner's times 0.88. The repair reads the same, because the nominal extraction
 # alone left paths up to 0.3 ns better than the sign-off saw them.
 proc read_corner_parasitics {{prefix eco}} {
+    # The platform's wire values give each via a ten-thousandth of the technology LEF's resistance, for the
+    # estimates. Extraction takes the LEF's, as the sign-off does: with the platform's, hold at the fast
+    # corner read up to 0.08 ns better on paths through the long nets of the gated tree.
+    foreach {layer ohms} [cut_resistances] {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::kit_platform/IHP_rcx_patterns.rules
     set nominal_spef [file join $::build_dir layout ${prefix}_nominal.spef]
     write_spef $nominal_spef

@@ -140,14 +140,14 @@ puts [format "pclk registers: %.3f to %.3f ns at the slow corner, spread %.3f ns
     [expr {[tcl::mathfunc::max {*}$pclk_times] - [tcl::mathfunc::min {*}$pclk_times]}]]
 
 # SRAM CLOCKS
-# Each SRAM clock pin gets a driver of its own beside the pin, and a repeater at the net of the engine tree
-# that feeds it, so that the wire between them is driven hard. The net is the one whose arrival, with that
-# pair, comes nearest below the planned arrival; a measured miss late takes the next earlier net, up to six
-# times. Chain buffers ahead of the driver then bring the pin up to the plan. A trunk buffer beside the root
-# gate feeds the SRAMs that no nearby net of the tree reaches early enough.
+# Each SRAM clock pin gets a repeater of its own, which taps a net of the engine tree and drives the wire to
+# the pin. The net is the one whose arrival, with the repeater and that wire, comes nearest below the planned
+# arrival; a measured miss late takes the next earlier net, up to six times. Chain buffers ahead of the
+# repeater then bring the pin up to the plan. A trunk buffer beside the root gate feeds the SRAMs that no
+# nearby net of the tree reaches early enough, and a hub feeds the tone tables.
 set root_gate [sta::sta_to_db_inst [get_cells u_root_gate.u_cell]]
 set engine_net [[$root_gate findITerm GCLK] getNet]
-set trunk [odb::dbInst_create $block [$db findMaster $sram_driver] clkplan_sram_trunk]
+set trunk [odb::dbInst_create $block [$db findMaster $sram_trunk_buffer] clkplan_sram_trunk]
 set trunk_net [odb::dbNet_create $block clkplan_sram_trunk_net]
 $trunk_net setSigType CLOCK
 [$trunk findITerm X] connect $trunk_net
@@ -155,6 +155,40 @@ lassign [$root_gate getLocation] root_x root_y
 $trunk setLocation $root_x [expr {$root_y + [[$root_gate getMaster] getHeight]}]
 $trunk setPlacementStatus PLACED
 move_input [$trunk findITerm A] $engine_net
+
+# HUBS
+# The four tone tables stand in a row along the north edge, 1.2 mm from the root gate. A feed buffer at the
+# root gate drives one wire to a hub buffer below the middle of the row, and the tables' repeaters stand at
+# the hub, so that one long wire serves the four in place of one each.
+set hub_of [dict create]
+foreach {hub members} $sram_hubs {
+    set xs {}
+    set ys {}
+    foreach label $members {
+        lassign [iterm_center [[find_macro $label] findITerm A_CLK]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set hub_x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set hub_y [expr {[tcl::mathfunc::min {*}$ys] - [dbu [expr {$macro_halo + 2}]]}]
+    set feed [odb::dbInst_create $block [$db findMaster $sram_trunk_buffer] clkplan_${hub}_feed]
+    set feed_net [odb::dbNet_create $block clkplan_${hub}_feed_net]
+    $feed_net setSigType CLOCK
+    [$feed findITerm X] connect $feed_net
+    $feed setLocation $root_x [expr {$root_y + 2 * [[$root_gate getMaster] getHeight]}]
+    $feed setPlacementStatus PLACED
+    move_input [$feed findITerm A] $engine_net
+    set hub_buffer [odb::dbInst_create $block [$db findMaster $sram_trunk_buffer] clkplan_${hub}_hub]
+    set hub_net [odb::dbNet_create $block clkplan_${hub}_net]
+    $hub_net setSigType CLOCK
+    [$hub_buffer findITerm X] connect $hub_net
+    $hub_buffer setLocation $hub_x $hub_y
+    $hub_buffer setPlacementStatus PLACED
+    move_input [$hub_buffer findITerm A] $feed_net
+    foreach label $members {
+        dict set hub_of $label $hub_net
+    }
+}
 estimate_parasitics -placement
 
 set sram_buffers {}
@@ -170,7 +204,9 @@ foreach {pin net} $sram_clocks {
 
     # candidates: nets between buffers of the engine tree, with room for one more load
     set candidates {}
-    foreach candidate [tree_nets $net] {
+    # an SRAM of a hub takes the hub's net alone
+    set pool [expr {[dict exists $hub_of $name] ? [list [dict get $hub_of $name]] : [tree_nets $net]}]
+    foreach candidate $pool {
         set loads 0
         foreach iterm [$candidate getITerms] {
             if {[$iterm getIoType] eq "INPUT"} { incr loads }
@@ -178,31 +214,33 @@ foreach {pin net} $sram_clocks {
         if {$loads >= $clock_cluster_size || [llength [register_loads $candidate]]} continue
         set source [$candidate getFirstOutput]
         if {$source eq "NULL" || [$source getInst] in $sram_buffers} continue
-        if {[string match clkplan_* [[$source getInst] getName]] && $candidate ne $trunk_net} continue
-        lassign [iterm_center $source] x y
-        set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        if {$distance > $sram_reach && $candidate ne $trunk_net} continue
-        lappend candidates [list $candidate [slow_arrival [sta_pin $source] clk] $distance $x $y]
+        if {[string match clkplan_* [[$source getInst] getName]] && $candidate ne $trunk_net &&
+            ![dict exists $hub_of $name]} continue
+        # The repeater taps the net at its pin nearest the SRAM, driver or load, where the net's own wire
+        # already runs, so that the SRAM's own wire starts there.
+        set tap ""
+        foreach iterm [$candidate getITerms] {
+            lassign [iterm_center $iterm] x y
+            set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+            if {$tap eq "" || $distance < [lindex $tap 1]} {
+                set tap [list $iterm $distance $x $y]
+            }
+        }
+        lassign $tap iterm distance x y
+        if {$distance > $sram_reach && $candidate ne $trunk_net && ![dict exists $hub_of $name]} continue
+        lappend candidates [list $candidate [slow_arrival [sta_pin $iterm] clk] $distance $x $y]
     }
-    # the driver stands beside the pin, outside the macro's halo; the chain is built on the nearest
-    # candidate and moved to the picked one below
-    set box [$inst getBBox]
-    set halo [dbu [expr {$macro_halo + 2}]]
-    set driver_y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $halo : [$box yMax] + $halo}]
+    # The repeater is built on the nearest candidate and moved to the picked one below.
     set nearest [lindex [lsort -real -index 2 $candidates] 0]
     $pin connect [lindex $nearest 0]
-    set driver [insert_buffer -buffer_cell $sram_driver -load_pins [list [sta_pin $pin]] \
-        -location [list [microns $pin_x] [microns $driver_y]] -buffer_name clkplan_${name}_driver \
-        -net_name clkplan_${name}_pin_net]
-    set driver [$block findInst [get_full_name $driver]]
-    set repeater [insert_buffer -buffer_cell $sram_driver -load_pins [list [sta_pin [$driver findITerm A]]] \
+    set repeater [insert_buffer -buffer_cell $sram_repeater -load_pins [list [sta_pin $pin]] \
         -location [list [microns [lindex $nearest 3]] [microns [lindex $nearest 4]]] \
         -buffer_name clkplan_${name}_repeater -net_name clkplan_${name}_wire_net]
     set repeater [$block findInst [get_full_name $repeater]]
     set input [$repeater findITerm A]
-    lappend sram_buffers $driver $repeater
+    lappend sram_buffers $repeater
 
-    set bias [expr {2 * $sram_driver_delay}]
+    set bias $sram_repeater_delay
     set tried {}
     set best ""
     for {set attempt 1} {$attempt <= 6} {incr attempt} {
@@ -241,9 +279,8 @@ foreach {pin net} $sram_clocks {
     move_input $input $candidate_net
     $repeater setLocation $x $y
     estimate_parasitics -placement
-    set chain [pad_to [list [$driver findITerm A]] [list $pin] clk $target $idle_chain_buffer \
-        clkplan_${name}_delay]
-    dict set sram_chains $name [list $pin $driver $chain]
+    set chain [pad_to [list $input] [list $pin] clk $target $idle_chain_buffer clkplan_${name}_delay]
+    dict set sram_chains $name [list $pin $repeater $chain]
     puts [format "%-5s on %s with %d chain buffers: %+.3f ns from the mean (plan %+.3f)" $name \
         [$candidate_net getName] [llength $chain] [expr {[slow_arrival [sta_pin $pin] clk] - $clk_mean}] \
         [dict get $sram_clock_plan $name]]
@@ -255,7 +292,7 @@ detailed_placement
 estimate_parasitics -placement
 set clk_mean [register_mean clk]
 dict for {name chain_entry} $sram_chains {
-    lassign $chain_entry pin driver chain
+    lassign $chain_entry pin repeater chain
     set target [expr {$clk_mean + [dict get $sram_clock_plan $name]}]
     for {set step 0} {$step < 4} {incr step} {
         set error [expr {[slow_arrival [sta_pin $pin] clk] - $target}]
@@ -263,7 +300,7 @@ dict for {name chain_entry} $sram_chains {
             unbuffer [lindex $chain end]
             set chain [lrange $chain 0 end-1]
         } elseif {$error < -$plan_tolerance} {
-            lappend chain {*}[pad_to [list [$driver findITerm A]] [list $pin] clk $target $idle_chain_buffer \
+            lappend chain {*}[pad_to [list [$repeater findITerm A]] [list $pin] clk $target $idle_chain_buffer \
                 clkplan_${name}_delay]
             break
         } else {
@@ -285,6 +322,11 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# POWER RECOVERY
+# The slack beyond the setup margin goes to smaller cells, which took 0.046 mW off the workload's power
+# on a trial layout (record 18).
+repair_timing -recover_power 100 -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose -report_file_name [file join $build_dir reports cts_placement.rpt]
 

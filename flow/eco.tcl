@@ -5,7 +5,7 @@ open_stage 11_route built
 # SRAM CLOCKS
 # The tree stage set each SRAM clock pin to its plan on estimated wires. On the routed wires a pin can
 # stand apart from the registers' mean by another few tens of picoseconds, so each one that misses its plan
-# by more than the tolerance gets chain buffers put in or taken out ahead of its driver, one for each chain
+# by more than the tolerance gets chain buffers put in or taken out ahead of its repeater, one for each chain
 # buffer's delay. The nets it touches are routed again with the repair's.
 source [file join [file dirname [info script]] clock_plan.tcl]
 proc update_parasitics {} {}
@@ -15,25 +15,25 @@ proc retune_sram_clocks {tolerance} {
     set mean [register_mean clk]
     foreach {label master path place orientation} $::macro_plan {
         set pin [[find_macro $label] findITerm A_CLK]
-        set driver [[[$pin getNet] getFirstOutput] getInst]
+        set repeater [[[$pin getNet] getFirstOutput] getInst]
         set target [expr {$mean + [dict get $::sram_clock_plan $label]}]
         set error [expr {[slow_arrival [sta_pin $pin] clk] - $target}]
         set steps 0
         if {abs($error) > $tolerance} {
             set steps [expr {-round($error / $::chain_buffer_delay)}]
         }
-        # the chain buffers ahead of the driver, nearest first
+        # the chain buffers ahead of the repeater, nearest first
         set chain {}
-        set net [[$driver findITerm A] getNet]
+        set net [[$repeater findITerm A] getNet]
         while {[string match clkplan_${label}_delay* [[[$net getFirstOutput] getInst] getName]]} {
             set buffer [[$net getFirstOutput] getInst]
             lappend chain $buffer
             set net [[$buffer findITerm A] getNet]
         }
-        lassign [$driver getLocation] x y
+        lassign [$repeater getLocation] x y
         for {set step 0} {$step < $steps} {incr step} {
             set inst [insert_buffer -buffer_cell $::idle_chain_buffer \
-                -load_pins [list [sta_pin [$driver findITerm A]]] -location [list [microns $x] [microns $y]] \
+                -load_pins [list [sta_pin [$repeater findITerm A]]] -location [list [microns $x] [microns $y]] \
                 -buffer_name clkplan_${label}_delay_buf -net_name clkplan_${label}_delay_net]
             lappend touched [[[[ord::get_db_block] findInst [get_full_name $inst]] findITerm A] getNet]
         }
@@ -75,7 +75,7 @@ report_worst_slack -min >> $eco_report
 # picoseconds above this repair, and the margin keeps every end at release 1.0's 0.076 ns or more. Routing
 # the repaired nets moves their parasitics, so each round reads the new routes again, and another round
 # follows while setup misses, hold stays below the aim or an SRAM clock pin lies near the edge of its window.
-set eco_setup_margin 0.05
+set eco_setup_margin 0.35
 set eco_hold_margin 0.1
 set eco_hold_aim 0.09
 set eco_rounds 3

@@ -77,25 +77,27 @@ set clock_max_slew 0.15                 ;# ns at register pins, slow corner
 set idle_chain_buffer sg13g2_buf_1      ;# free-running clk and pclk trees
 set idle_leaf_buffer sg13g2_buf_2
 set clock_cluster_size 8                ;# the kit's fanout limit, clock nets included
-set clock_cluster_diameter 60.0         ;# um
+set clock_cluster_diameter 100.0       ;# um
 set clock_max_skew 0.15                 ;# ns, within the port registers' share of the period
 
 # CLOCK PLAN
 # Planned clock arrivals at the slow corner in ns, against the mean arrival of the clk registers (plan,
 # Clocks). The tree stage aims within the tolerance on the placement's wire estimates; the clock report
 # holds the routed block to the windows.
-set sram_clock_plan {TT0 -1.10 TT1 -1.10 TT2 -1.10 TT3 -1.05 BANK0 -0.85 BANK1 -1.10 SB -1.10 BL -0.75}
+set sram_clock_plan {TT0 -0.90 TT1 -1.05 TT2 -1.05 TT3 -0.90 BANK0 -1.10 BANK1 -1.10 SB -1.10 BL -0.95}
 set sram_clock_window 0.10
 set free_clock_plan -0.10               ;# free-running clk loads, the sample-bus pin registers among them
 set free_clock_window 0.10
 set pclk_spread_limit 0.15              ;# ns, all pclk registers
 set pclk_leaf_tolerance 0.07            ;# ns, a pclk leaf this much before the latest gets one more buffer
 set plan_tolerance 0.03
-set sram_driver sg13g2_buf_8            ;# an SRAM clock pin's own driver, beside the pin
-set sram_driver_delay 0.10              ;# ns, first guess of that driver's delay at the slow corner
+set sram_trunk_buffer sg13g2_buf_8      ;# beside the root gate, for the SRAMs far from it, and hubs
+set sram_hubs {north {TT0 TT1 TT2 TT3}}  ;# SRAMs in a row fed by one wire and a hub buffer
+set sram_repeater sg13g2_buf_4          ;# an SRAM clock pin's own driver, at the tree net it taps
+set sram_repeater_delay 0.10            ;# ns, first guess of that repeater's delay at the slow corner
 set sram_wire_delay 0.0002              ;# ns/um, first guess of the wire to it
 set sram_reach 1500.0                   ;# um, farthest tree net that may feed it
-set chain_buffer_delay 0.086            ;# ns, one chain buffer (buf_1) ahead of an SRAM driver, slow corner
+set chain_buffer_delay 0.086            ;# ns, one chain buffer (buf_1) ahead of an SRAM repeater, slow corner
 
 # ROUTING
 # Metal2 carries most pin access and crowds first, so it keeps the least of its tracks for the global router.
