@@ -1,15 +1,15 @@
 name,figure,value
 demod,bench_vector_cycles,108
-demod,cell_area_um2,958520
+demod,cell_area_um2,934035
 demod,core_area_um2,3.05937e+06
 demod,die_area_um2,3.13787e+06
 demod,excepted_endpoints,16638
 demod,exceptions,16
-demod,hold_slack_ns,0.096789
+demod,hold_slack_ns,0.112045
 demod,max_delays_ns,6.944
 demod,period_ns,6.944
-demod,power_mw,11.7658
-demod,setup_slack_ns,0.448714
-demod,synth_cells,41769
+demod,power_mw,11.7294
+demod,setup_slack_ns,0.555849
+demod,synth_cells,41694
 demod,timed_endpoints,49732
-demod,wire_length_um,4.07162e+06
+demod,wire_length_um,4.1916e+06
