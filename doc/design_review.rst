@@ -5,7 +5,7 @@ The plan was reviewed before design work from the hand-off sheet and the plan
 alone, by working concrete cases through it. A second reading of the plan added
 the cases R1 to R4, a review of the later change to the swap order the cases R5
 to R8, and a review of the swap of single bins (release 1.2) the cases R9 to
-R17. Each row gives the failing case, its severity, the fix that
+R17, and a review of the clock plan (release 1.3) the cases R18 to R20. Each row gives the failing case, its severity, the fix that
 the plan and the specification took, and the test or run that covers it. The
 bench runs are named as in ``design.json``.
 
@@ -231,6 +231,35 @@ bench runs are named as in ``design.json``.
      - minor
      - The plan gives the bound and the measured 145 apart.
      - run record 17
+   * - R18
+     - An SRAM clock at the late edge of its ±0.10 ns window lies 0.014 to
+       0.031 ns past its own hold bound (all but TT3). Its worst input then
+       holds 0.087 to 0.094 ns at the fast corner, under the routed repair's
+       0.1 ns margin, so hold cells return on those inputs.
+     - minor
+     - None in the plan: the window is the issue's, the tree cannot reach
+       0.10 ns before the bound on every SRAM, and the routed repair pads the
+       few inputs that fall under the margin. The SRAM-input hold cells are
+       counted in every run.
+     - ``make census``, run record 18
+   * - R19
+     - The clock plan counts 8,060 ``clk`` registers where the Size section
+       gave 8,030.
+     - minor
+     - The Size section gives the release's 8,149 registers, 8,060 on
+       ``clk`` and 89 on ``pclk``.
+     - run record 18
+   * - R20
+     - The plan did not say where the root gate's enable comes from. If it
+       took the registered ``pin_valid``, the first beat after idle would open
+       the gate at edge N+2, and a second beat at N+1 would overwrite the first
+       before a staging register took it.
+     - minor (plan text)
+     - The root enable flop takes ``smp_valid`` straight from the port, as the
+       RTL has it since release 1.0, so the gate passes edge N+1. The plan
+       now says so.
+     - every bench run: the bench sends each vector's four beats back to
+       back, the first frame's from idle with the root gate closed
 
 The swap in order of readiness was reviewed from the plan and interface
 document alone. The review also found sound the pair readiness, the stall
@@ -254,3 +283,11 @@ channels and pin edges, the SRAM read path, the one-cycle accumulate with a
 parallel-prefix adder, the root-gate enable path, the port budgets, throughput
 at 24 and 28 bins, arithmetic widths, memory depths, one-slot schedules, the
 idle power estimate and static IR drop with full-length TopMetal1 pins.
+
+The clock plan was reviewed from the hand-off sheet and the plan alone, by
+hand from the plan's figures and the kit's Liberty tables, without a timing
+run. It also found sound an SRAM read and a write in consecutive cycles at both
+ends of the window (read setup slack at least 0.77 ns), the SRAM inputs' setup
+at the slow corner (at least 3.24 ns), a scan shift through the registers that
+face the SRAMs, which are disabled in test, and the arithmetic of the bounds
+table.

@@ -342,8 +342,10 @@ The clock tree is laid out for the power it draws in each state:
 * Both idle trees are built from the two smallest buffers, and padded with
   ``buf_1`` stages to the arrivals planned below.
 * The rest of the tree uses buffers from ``buf_1`` up, with a slew aim of 0.15
-  ns at the slow corner, and registers are placed in lines by their clock, so
-  that a gated net spans less of the core.
+  ns at the slow corner and leaf clusters of up to 100 um, and registers are
+  placed in lines by their clock, so that a gated net spans less of the core.
+  Clusters of 60 um (release 1.2) left leaves of about three registers, and
+  100 um took 0.25 mW off the tree in the workload (run record 18).
 
 With the root gate open, the tree from the root gate to the group gates runs
 in every cycle. It reaches the group gates, eight SRAMs and 207 registers that
@@ -365,8 +367,17 @@ reads the routed block and fails when a sink leaves its window.
    * - Sinks
      - Planned arrival
      - Window
-   * - Clock pin of each SRAM (TT0 to TT3, BANK0, BANK1, SB, BL)
-     - −1.00 ns
+   * - Clock pins of TT0 and TT3
+     - −0.90 ns
+     - ±0.10 ns
+   * - Clock pins of TT1 and TT2
+     - −1.05 ns
+     - ±0.10 ns
+   * - Clock pins of BANK0, BANK1 and SB
+     - −1.10 ns
+     - ±0.10 ns
+   * - Clock pin of BL
+     - −0.95 ns
      - ±0.10 ns
    * - Free-running ``clk`` registers (root enable, reset synchronizer,
        sample-bus pin registers, crossing synchronizers), as a mean
@@ -390,105 +401,111 @@ this tree scales by about 0.4 from the slow to the fast corner, so the clock
 must come about 1 ns early at the slow corner before the inputs meet hold
 unpadded.
 
-We derived each window from the SRAM's own paths on a routed layout with
-every SRAM at −1.00 ns, before the routed repair padded anything (``make
-sram-paths``, run record 18, run A). The latest arrival keeps the worst input
-at 0.1 ns of hold slack at the fast corner, scaled back to the slow corner by
-that SRAM's own ratio of fast to slow arrival. The read path keeps 0.5 ns of
-setup slack up to the second bound, and the inputs keep 0.5 ns of setup slack
-down to the earliest arrival. The plan lies at least 0.05 ns before the hold
-bound, on a step of 0.05 ns, except where the tree cannot reach that early:
-TT3's clock comes from a trunk buffer at the root gate 2.3 mm away and arrives
-at −1.05 ns with no chain buffer, so its latest inputs keep a few hold cells.
+We derived each window from the SRAM's own paths on the routed layout of the
+release's inputs, before the routed repair padded anything (``make
+sram-paths``, run record 18, run N). The latest arrival for hold keeps the worst
+input at 0.1 ns of hold slack at the fast corner, scaled back to the slow
+corner by that SRAM's own ratio of fast to slow arrival. The read path keeps
+0.5 ns of setup slack up to the second bound, and the inputs keep 0.5 ns of
+setup slack down to the earliest arrival. The last column is the earliest that
+the SRAM's feed reaches with no chain buffer.
 
 .. list-table::
    :header-rows: 1
 
    * - SRAM
-     - Arrival in run A, slow / fast
+     - Arrival in run N, slow / fast
      - Worst input hold, fast
      - Latest for hold
      - Latest for read
      - Earliest for input setup
-     - Plan
+     - Reach
    * - TT0
-     - −1.178 / −0.457
-     - 0.160
-     - −1.02
-     - −0.42
-     - −4.15
-     - −1.10
+     - −0.914 / −0.417
+     - 0.070
+     - −0.98
+     - −0.39
+     - −4.28
+     - −0.91
    * - TT1
-     - −1.006 / −0.403
-     - 0.096
-     - −1.02
-     - +0.33
-     - −4.63
-     - −1.10
-   * - TT2
-     - −1.017 / −0.394
-     - 0.101
+     - −1.007 / −0.450
+     - 0.123
+     - −0.96
+     - +0.27
+     - −4.70
      - −1.01
+   * - TT2
+     - −1.018 / −0.455
+     - 0.144
+     - −0.92
      - −0.45
-     - −4.56
-     - −1.10
+     - −4.54
+     - −1.02
    * - TT3
-     - −1.048 / −0.389
-     - 0.079
-     - −1.11
-     - −0.30
-     - −4.51
-     - −1.05
+     - −0.895 / −0.405
+     - 0.096
+     - −0.90
+     - −0.36
+     - −4.66
+     - −0.90
    * - BANK0
-     - −0.907 / −0.373
-     - 0.159
-     - −0.76
-     - −0.38
-     - −4.04
-     - −0.85
-   * - BANK1
-     - −0.972 / −0.395
-     - 0.076
-     - −1.03
-     - −0.30
-     - −3.94
-     - −1.10
-   * - SB
-     - −1.051 / −0.408
-     - 0.110
-     - −1.03
-     - +0.03
-     - −4.19
-     - −1.10
-   * - BL
-     - −1.001 / −0.409
-     - 0.237
-     - −0.67
-     - −0.38
+     - −1.125 / −0.521
+     - 0.341
+     - −0.60
+     - −0.34
      - −4.20
-     - −0.75
+     - −1.13
+   * - BANK1
+     - −1.048 / −0.489
+     - 0.142
+     - −0.96
+     - −0.26
+     - −4.10
+     - −1.05
+   * - SB
+     - −1.108 / −0.506
+     - 0.099
+     - −1.11
+     - −0.02
+     - −4.72
+     - −1.11
+   * - BL
+     - −1.100 / −0.507
+     - 0.272
+     - −0.73
+     - −0.49
+     - −4.33
+     - −1.10
 
-The worst input of every SRAM is a write data bit (``A_DIN``) from a register
-near the mean. The window of ±0.10 ns is what the routed wires move a clock pin
-after the repair's last trim, with room. Each SRAM clock pin has a ``buf_8``
-driver of its own beside the pin and a ``buf_8`` repeater at the tree net that
-feeds it, so that the wire between them is driven hard. Chain buffers
-(``buf_1``, about 0.086 ns each at the slow corner) ahead of the driver set the
-arrival. The nets nearest the SRAMs arrive too late for the plan, so the
-repeater of a far SRAM sits at a trunk buffer beside the root gate, or at the
-first buffer below it.
+Every window is wide on the early side, so the plan takes each SRAM about as
+early as its feed reaches without chain buffers, which costs no power beyond
+the feed itself: TT1, TT2, BANK0, BANK1 and SB at −1.05 to −1.10 ns. TT0 and
+TT3, at the ends of the tone tables' row, reach only −0.90 ns, at or a little
+after their hold bound, so their latest inputs keep a few hold cells. BL keeps
+−0.95 ns, between its bound and its reach. The worst inputs are write data
+(``A_DIN``) and addresses (``A_ADDR``) from registers near the mean.
+
+The window of ±0.10 ns is what the routed wires move a clock pin after the
+routed repair's last trim, with room. Each SRAM clock pin has a ``buf_4``
+repeater of its own, at the pin of the tree net it taps that lies nearest the
+SRAM, and chain buffers (``buf_1``, about 0.086 ns each at the slow corner)
+ahead of it set the arrival. The nets beside the far SRAMs arrive too late for
+the plan, so SB's repeater stands at a trunk buffer beside the root gate, and
+the four tone tables share one feed wire from the root gate to a hub buffer
+below the middle of their row, with their repeaters at the hub. An early SRAM
+clock costs power in its wire, about 15 uW for each millimetre in the
+workload, and the shared feed halves the tone tables' wire (run record 18).
 
 The free-running ``clk`` registers include ``pin_frame`` and ``pin_valid``,
 which capture the sample bus. The sign-off holds every register on a port path
 within 0.5 ns of the mean (``port_skew_ns``), and we hold it to 0.40 ns as a
-goal. Release 1.2 clocked these eight registers 0.37 ns early: the tree
-builder had padded them to the gated registers' latency with large buffers,
-which the resize of the idle tree to the smallest buffers shortened. They are
-now padded with ``buf_1`` stages at the ``clk`` pin to 0.10 ns before the mean.
-That keeps them inside the port budget with room for a top-level change, and
-early rather than late, so that the root gate's enable flop, which is among
-them, still opens the gate well ahead of the gated registers' edge. Each stage
-toggles in idle and costs about 1 uW there.
+goal. Release 1.2 clocked these eight registers 0.42 ns early, and the
+sign-off read 0.455 ns of port skew: the tree builder had padded them to the
+gated registers' latency with large buffers, which the resize of the idle tree
+to the smallest buffers shortened. They are now padded with ``buf_1`` stages at
+the ``clk`` pin to 0.10 ns before the mean. That keeps them well inside the
+port budget, with room for a top-level change, with the fewest stages that
+reach it, because each stage toggles in idle and costs about 2 uW there.
 
 ``pclk`` feeds 45 free registers and, through the APB request gate, 44 that
 load only during a transfer. In release 1.2 the tree builder gave the gated
