@@ -397,12 +397,12 @@ its clock at the fast corner, while a launch register near the mean delivers a
 new value about 0.2 ns after its own clock, and the constraints add 0.05 ns of
 hold uncertainty. An SRAM clocked at the mean would need a hold cell on every
 input, and the routed repair keeps 0.1 ns of margin on top. A clock arrival on
-this tree scales by about 0.4 from the slow to the fast corner, so the clock
+this tree scales by about 0.45 from the slow to the fast corner, so the clock
 must come about 1 ns early at the slow corner before the inputs meet hold
 unpadded.
 
-We derived each window from the SRAM's own paths on the routed layout of the
-release's inputs, before the routed repair padded anything (``make
+We derived each window from the SRAM's own paths on a routed layout of the
+release's flow, before the routed repair padded anything (``make
 sram-paths``, run record 18, run N). The latest arrival for hold keeps the worst
 input at 0.1 ns of hold slack at the fast corner, scaled back to the slow
 corner by that SRAM's own ratio of fast to slow arrival. The read path keeps

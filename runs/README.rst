@@ -242,3 +242,48 @@ clocks before the tree).
      -
      - 0
      - 958,520
+   * - 18_clock_plan, first record run
+     - a4eb028
+     - make signoff, failed rebuilt and goals (power 12.117 mW)
+     - +0.447
+     - 0
+     - +0.0735
+     -
+     - 0
+     - 941,641
+   * - 18_clock_plan, trial H
+     - working tree
+     - routed repair, sign-off slack and power only
+     - +0.588
+     - 0
+     - +0.112
+     -
+     -
+     - 934,966
+   * - 18_clock_plan, trial I
+     - working tree
+     - routed repair, sign-off slack and power only
+     - +0.550
+     - 0
+     - +0.110
+     -
+     -
+     - 936,537
+   * - 18_clock_plan, record run
+     - 100a37e
+     - make signoff with --record, failed rebuilt only
+     - +0.556
+     - 0
+     - +0.112
+     -
+     - 0
+     - 934,035
+   * - 18_clock_plan, release run
+     - 10ce7d2 (tag v1.3)
+     - make signoff, clean checkout, release bars
+     - +0.556
+     - 0
+     - +0.112
+     -
+     - 0
+     - 934,035
