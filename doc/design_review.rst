@@ -237,7 +237,7 @@ bench runs are named as in ``design.json``.
        holds 0.087 to 0.094 ns at the fast corner, under the routed repair's
        0.1 ns margin, so hold cells return on those inputs.
      - minor
-     - None in the plan: the window is the issue's, the tree cannot reach
+     - None in the plan: the window stays at ±0.10 ns, the tree cannot reach
        0.10 ns before the bound on every SRAM, and the routed repair pads the
        few inputs that fall under the margin. The SRAM-input hold cells are
        counted in every run.
