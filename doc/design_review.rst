@@ -286,7 +286,9 @@ idle power estimate and static IR drop with full-length TopMetal1 pins.
 
 The clock plan was reviewed from the hand-off sheet and the plan alone, by
 hand from the plan's figures and the kit's Liberty tables, without a timing
-run. It also found sound an SRAM read and a write in consecutive cycles at both
+run. It read the plan's first values, derived from run A of run record 18;
+the release's values come from run N of that record and were not reviewed
+again. It also found sound an SRAM read and a write in consecutive cycles at both
 ends of the window (read setup slack at least 0.77 ns), the SRAM inputs' setup
 at the slow corner (at least 3.24 ns), a scan shift through the registers that
 face the SRAMs, which are disabled in test, and the arithmetic of the bounds
