@@ -5,7 +5,9 @@ The plan was reviewed before design work from the hand-off sheet and the plan
 alone, by working concrete cases through it. A second reading of the plan added
 the cases R1 to R4, a review of the later change to the swap order the cases R5
 to R8, and a review of the swap of single bins (release 1.2) the cases R9 to
-R17, and a review of the clock plan (release 1.3) the cases R18 to R20. Each row gives the failing case, its severity, the fix that
+R17, a review of the clock plan (release 1.3) the cases R18 to R20, a review
+of the clock plan's release values the cases R21 to R28, and a review of the
+interrupt ECO (release 1.4) the cases from R29. Each row gives the failing case, its severity, the fix that
 the plan and the specification took, and the test or run that covers it. The
 bench runs are named as in ``design.json``.
 
@@ -260,6 +262,149 @@ bench runs are named as in ``design.json``.
        now says so.
      - every bench run: the bench sends each vector's four beats back to
        back, the first frame's from idle with the root gate closed
+   * - R21
+     - Leaf clusters of 100 um hold about 8.3 registers at the density that
+       60 um clusters gave, so about half the leaf drivers would exceed the
+       library's fanout limit of 8, and the idle trees have no fanout aim.
+          - not seen in the layout
+     - The tree builder's cluster size is the fanout limit of 8 (settings,
+       clock tree stage), whatever the diameter, and the idle trees are
+       rebuilt in place with the tree builder's levels. The plan now states
+       the cap.
+     - sign-off fanout check of the release run on v1.3 (no violation)
+   * - R22
+     - TT1, TT2 and BANK1 are planned earlier than their feed reaches
+       (−1.01, −1.02 and −1.05 ns), and chain buffers only add delay, so a
+       routed shift of +0.06 ns would take BANK1 out of its window.
+     - minor
+     - The plan now gives TT1's and TT2's reach on the routed wires. The
+       values stay, because release 1.3's layout is frozen. The clock report
+       fails a pin outside its window in every run.
+     - ``make clock_report`` on v1.3 and on the ECO'd block: TT1 −1.007,
+       TT2 −1.018, BANK1 −1.138 ns, all inside their windows
+   * - R23
+     - The ±0.10 ns window is a tolerance and not derived from the hold
+       bound. Its late edge passes the bound of TT0, TT1, TT3 and SB, and SB's
+       plan lies 0.01 ns past its bound, while the plan listed SB among the
+       SRAMs that need no hold cells.
+     - minor
+     - The plan now calls the window a tolerance and names the SRAMs that can
+       take hold cells. The routed repair pads them to 0.1 ns.
+     - ``make census`` (16 hold cells on SRAM inputs) and the sign-off hold
+       check at the fast corner (+0.112 ns), release run on v1.3
+   * - R24
+     - "About 1 ns early" does not follow from the stated 0.2 ns launch
+       delay, which gives 0.76 ns. The table's bounds imply that the worst
+       inputs change 0.03 to 0.26 ns after the mean at the fast corner.
+     - minor (plan text)
+     - The plan now gives the inputs' range and 0.6 to 1.1 ns.
+     - plan table, run record 18 (run N)
+   * - R25
+     - One pass of the ``pclk`` leaf rule keeps the spread under 0.15 ns
+       only where it was at most 0.22 ns before (leaves at 0, 0.075 and 0.25
+       ns early end 0.175 ns apart).
+     - minor
+     - The plan now states the limit of the rule. The clock report fails a
+       spread above 0.15 ns on the routed block.
+     - ``make clock_report``: 0.077 ns on v1.3
+   * - R26
+     - The plan gave the input setup slack as 3.5 to 4 ns, the table implies
+       3.55 to 4.27 ns.
+     - minor (plan text)
+     - Corrected. No planned value depends on it.
+     - plan table
+   * - R27
+     - If the free-running padding stood at the ``clk`` pin ahead of the root
+       gate, it would delay every register alike and the pin registers would
+       stay 0.42 ns early.
+     - minor (plan text)
+     - The root gate and the SRAM feeds tap the pin ahead of the padding, as
+       the clock tree stage builds it. The plan now says so.
+     - ``make clock_report``: free-running registers −0.105 ns from the
+       mean on v1.3
+   * - R28
+     - The plan gives no idle power budget, so the idle target cannot be
+       checked from it.
+     - minor (plan text)
+     - The plan now gives the idle trees' share and the release's idle and
+       full-load power.
+     - ``make power-ratio``, release run on v1.3
+   * - R29
+     - If a released status flop had a clock gate of its own, its D pin
+       would not carry its next state, and a flag built from D would fall
+       with the bit still set, so ``irq`` would drop while work is pending.
+     - serious if true
+     - Status bits 1 to 4 are plain flops on the engine clock in release
+       1.3 (no gate of their own), so D is their next state. The plan now
+       says so.
+     - the sign-off's equivalence and RTL checks of the ECO'd netlist, whose
+       flag and status registers match the RTL's next states
+   * - R30
+     - A bit set and cleared within one ``clk`` cycle (a clear-all write
+       answered one cycle after a frame end) makes a flag pulse shorter than a
+       ``pclk`` period, so ``irq`` shows nothing or one ``pclk`` cycle, against
+       the table's "second ``pclk`` edge".
+     - minor
+     - The interface now calls ``irq`` a level, says such a pulse may not
+       show, and that firmware reads ``STATUS`` and clears only the bits it
+       has read.
+     - by reading
+   * - R31
+     - The placement rule "nearest leaf of its own clock's tree" could hang
+       the synchronizer behind the APB request gate, where a frame end
+       between transfers would never reach ``irq``.
+     - serious if true
+     - The ECO finds the tree from the APB acknowledge synchronizer, which is
+       on the free-running ``pclk`` tree, and the plan now says so.
+     - ``irq`` held-through-idle and frame-end checks of the bench on the
+       ECO'd netlist (gate-level runs of the sign-off)
+   * - R32
+     - The first transfer after ``presetn`` cannot start at a fixed seventh
+       ``pclk`` edge while a baseline access that the ``clk`` side saw before
+       the reset (up to 23 ``clk`` cycles) is still open (released text).
+     - minor (interface text)
+     - The table now says "or later while a request that the ``clk`` side saw
+       before the reset is still open", as the ``presetn`` rule above it does.
+     - by reading; ``reset_pclk`` resets during a register access only
+   * - R33
+     - ``presetn`` alone: "keep their values" ignored a transfer that the
+       ``clk`` side had already seen, which still completes there.
+     - minor (interface text)
+     - The Resets section now names that exception.
+     - ``reset_pclk``
+   * - R34
+     - The synchronizer must be reset by the synchronized ``presetn``, or
+       ``irq`` returns at the second edge and its release is asynchronous.
+     - minor (plan text)
+     - It is (``u_irq_sync`` takes the ``pclk`` domain's synchronized reset);
+       the plan's table now says so.
+     - ``reset_pclk``: ``irq`` high again at the fourth ``pclk`` edge
+   * - R35
+     - After a scan shift the flag, the enables and the bits hold shifted
+       values, so ``irq`` can stay high with nothing pending until a ``clk``
+       reset.
+     - minor (interface text)
+     - The interface now requires both resets after test mode.
+     - by reading
+   * - R36
+     - The plan quoted 0.30 mW as the sheet's idle limit.
+     - minor (plan text)
+     - It is the project's idle target; the plan now says so.
+     - ``make power-ratio`` on the ECO'd block
+   * - R37
+     - An edge may count late for up to one ``clk`` period after the flag
+       changes, because the crossing's wire is bounded only there, not just
+       within a flop's setup and hold window.
+     - minor (interface text)
+     - The Interrupt section now says so. ``irq`` still follows before the
+       clearing transfer completes.
+     - by reading
+   * - R38
+     - The register rules on ``DROPS``, ``SCHED`` and ``CONFIG`` had landed in
+       the Interrupt section.
+     - minor (interface text)
+     - Moved back under the register map.
+     - by reading
 
 The swap in order of readiness was reviewed from the plan and interface
 document alone. The review also found sound the pair readiness, the stall
@@ -286,10 +431,30 @@ idle power estimate and static IR drop with full-length TopMetal1 pins.
 
 The clock plan was reviewed from the hand-off sheet and the plan alone, by
 hand from the plan's figures and the kit's Liberty tables, without a timing
-run. It read the plan's first values, derived from run A of run record 18;
-the release's values come from run N of that record and were not reviewed
-again. It also found sound an SRAM read and a write in consecutive cycles at both
+run. It read the plan's first values, derived from run A of run record 18.
+It also found sound an SRAM read and a write in consecutive cycles at both
 ends of the window (read setup slack at least 0.77 ns), the SRAM inputs' setup
 at the slow corner (at least 3.24 ns), a scan shift through the registers that
 face the SRAMs, which are disabled in test, and the arithmetic of the bounds
 table.
+
+The clock plan's release values (run N of run record 18) were reviewed again
+from the hand-off sheet and the plan's Clocks section alone, by hand. That gave
+R21 to R28. The review also recomputed and found consistent every "latest for
+hold" value of the table (within 0.005 ns), the order of the read and setup
+bounds against the planned arrivals, the values of TT0, TT3, BANK0 and BL, the
+free-running ``clk`` arrival against the port skew goal, and the ``pclk``
+register counts. The "latest for read" values could not be recomputed from
+the section alone.
+
+The interrupt ECO was reviewed from the hand-off sheet, the plan's Interrupt
+ECO section and the interface sections that the change touches (with Engine
+clock in idle and Transfer timing, from which they count edges), by working
+six cases edge by edge. That gave R29 to R38. The review also found sound the
+last enabled bit cleared while a new frame ends, with and without its enable;
+an ``IRQ_ENABLE`` write with a bit pending, both ways; each reset alone with
+``irq`` high; the first access after ``rst_n``; ``irq`` held with the engine
+clock stopped and cleared by a transfer inside the gate's window; the chain
+insertion; that no new flop needs an edge that the root gate does not pass;
+and the cell estimate's arithmetic. It did not check the synchronizer's idle
+power figure or whether the flag's 1 mm wire needs repeaters.

@@ -128,6 +128,11 @@ Ports
      - 1
      - ``pclk``
      - Transfer refused or cut short
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - Interrupt, high while an enabled status bit is set
    * - ``scan_en``
      - in
      - 1
@@ -154,7 +159,7 @@ Every output is driven to 0 while it carries nothing: ``hop_tone`` and
 ``res_tvalid`` is low, and ``apb_prdata`` and ``apb_pslverr`` except in the
 cycle in which ``apb_pready`` completes a transfer. During a reset of the
 ``clk`` domain, ``hop_valid`` and ``res_tvalid`` are low. During a reset of the
-``pclk`` domain, ``apb_pready`` is low.
+``pclk`` domain, ``apb_pready`` and ``irq`` are low.
 
 Sample bus
 ----------
@@ -345,7 +350,9 @@ Frame activity
 
 A frame *runs* from its first beat until its hop step has ended, and
 ``STATUS.FRAME_ACTIVE`` reads 1 meanwhile. With back-to-back frames the block
-runs without a break.
+runs without a break. ``STATUS.FRAME_DONE`` is set at the edge at which
+``FRAMES`` counts a frame. With one frame at a time that is edge ``F`` of the
+next table, at which ``FRAME_ACTIVE`` clears.
 
 Engine clock in idle
 --------------------
@@ -466,7 +473,8 @@ Register map
      - r, write 1 to clear
      - 0
      - 0: ``FRAME_ACTIVE`` (read only), 1: ``RESULT_OVERFLOW``,
-       2: ``HOP_BLOCKED``, 3: ``STROBE_IN_FRAME``, 4: ``SAMPLE_OVERRUN``
+       2: ``HOP_BLOCKED``, 3: ``STROBE_IN_FRAME``, 4: ``SAMPLE_OVERRUN``,
+       5: ``FRAME_DONE``
    * - 0x00C
      - ``DROPS``
      - r, any write clears
@@ -492,6 +500,11 @@ Register map
      - r
      - ``BINS``
      - 4:0 ``BINS``
+   * - 0x020
+     - ``IRQ_ENABLE``
+     - rw
+     - 0
+     - 5:1, one enable for each ``STATUS`` bit of the same number
    * - 0x040 + 4t
      - ``THRESH[t]``, t = 0 to 15
      - rw
@@ -519,9 +532,52 @@ Register map
      - 9:0 cosine, 25:16 sine of phase ``a``; all 32 bits are stored
 
 A write of 1 to a status bit in the same cycle as the event that sets it leaves
-it set. A ``DROPS`` clear in the cycle of a drop leaves the count at 1.
+it set. A register write takes effect at the edge at which the ``clk`` side
+answers it (edge ``C`` + ``N`` in Transfer timing). A ``DROPS`` clear in the
+cycle of a drop leaves the count at 1.
 ``SCHED`` and ``CONFIG`` fields that are not listed read 0 and are not stored;
 ``SCHED`` keeps the bin fields of invalid lanes.
+
+Interrupt
+---------
+
+``irq`` is high while a ``STATUS`` bit from 1 to 5 and the ``IRQ_ENABLE`` bit
+of the same number are both set. ``FRAME_ACTIVE`` has no enable. The ``clk``
+side holds the OR of the enabled bits in a flip-flop that changes on the same
+``clk`` edge as the bits and enables do, and ``irq`` is that flag after two
+``pclk`` flip-flops. Edges are counted as in Transfer timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - ``irq`` follows at
+   * - A status bit set by its event at ``clk`` edge ``E``
+     - The second ``pclk`` edge after ``E``
+   * - A status bit cleared, or ``IRQ_ENABLE`` written, by a transfer that the
+       ``clk`` side answers at edge ``C`` + ``N``
+     - The second ``pclk`` edge after ``C`` + ``N``
+
+``apb_pready`` rises at the third ``pclk`` edge after the answer, so ``irq``
+has followed a clearing write one ``pclk`` edge before ``apb_pready`` rises and
+two edges before the transfer completes. Where a synchronizer edge counts late
+on silicon, ``irq`` follows one edge later, which is still before the transfer
+completes. The flag's wire into ``pclk`` is bounded at one ``clk`` period, so
+an edge up to one ``clk`` period after the flag changes may count late. A firmware read of ``irq`` after the clearing write has completed,
+or a return from its handler, therefore sees ``irq`` low unless an event has
+set an enabled bit since. A write that clears the last enabled bit in the same
+cycle as an event sets another enabled bit keeps ``irq`` high without a break.
+A write of 1 to ``IRQ_ENABLE`` for a bit that is already set raises ``irq`` in
+the same way as the event would.
+
+``irq`` is a level. A bit that is set and cleared again within about two
+``pclk`` cycles may never show on ``irq``, or show for one ``pclk`` cycle only,
+so firmware reads ``STATUS`` to learn which events occurred, and clears only
+the bits that it has read.
+
+While the engine clock is stopped the bits, the enables and ``irq`` hold their
+values. Clearing a bit takes a transfer, which starts the clock again (Engine
+clock in idle).
 
 Where requests meet
 -------------------
@@ -572,7 +628,9 @@ Each domain has its own reset. A reset of one domain alone does the following.
 
 ``rst_n`` alone, in mid-traffic
   The engine, the result FIFO, the hop state and every register return to
-  their reset values, and a frame in progress is dropped. A packet in progress
+  their reset values, and a frame in progress is dropped. ``STATUS`` and
+  ``IRQ_ENABLE`` read 0, so ``irq`` falls at the second ``pclk`` edge after
+  ``rst_n`` falls and stays low until a bit is enabled and set again. A packet in progress
   on the stream is not closed. The tone tables and baselines keep their
   contents. While ``rst_n`` is low, and until the ``pclk`` side has seen the
   reset end, every APB transfer completes with ``apb_pslverr`` and has no
@@ -580,7 +638,12 @@ Each domain has its own reset. A reset of one domain alone does the following.
   and may or may not have taken effect.
 
 ``presetn`` alone, in mid-traffic
-  A running frame, the stream and the hop step are not disturbed. A transfer
+  A running frame, the stream and the hop step are not disturbed. ``irq`` is
+  low from the moment ``presetn`` falls. ``STATUS``, ``FRAME_DONE`` included,
+  and ``IRQ_ENABLE`` keep their values, except for the effect of a transfer
+  that the ``clk`` side had already seen, and events go on setting bits, so an
+  enabled bit that is set raises ``irq`` again at the fourth ``pclk`` edge after
+  ``presetn`` rises, before the first transfer can start. A transfer
   whose request the ``clk`` side had already seen completes there once; its
   response is lost. After ``presetn`` rises, ``apb_pready`` stays low until the
   ``clk`` side has finished that request.
@@ -604,8 +667,9 @@ First access after a reset
      * - ``rst_n``
        - The third ``pclk`` edge after the fifth ``clk`` edge
        - Completes at its second edge with ``apb_pslverr`` and has no effect
-     * - ``presetn``
-       - The seventh ``pclk`` edge
+          * - ``presetn``
+       - The seventh ``pclk`` edge, or later while a request that the ``clk``
+         side saw before the reset is still open
        - Waits with ``apb_pready`` low and starts at that edge
 
   After ``rst_n`` the sample bus takes no beat until ``CTRL.ENABLE`` has been
@@ -617,4 +681,6 @@ Test mode
 
 ``scan_mode`` high opens every clock gate, bypasses the reset synchronizers and
 holds the memories disabled. ``scan_en`` high shifts the eight scan chains from
-``scan_in`` to ``scan_out``. Both are 0 in functional use.
+``scan_in`` to ``scan_out``. Both are 0 in functional use. A scan shift leaves
+every register with the shifted value, so both resets must be applied after
+test mode before functional use.

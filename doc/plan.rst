@@ -342,7 +342,8 @@ The clock tree is laid out for the power it draws in each state:
 * Both idle trees are built from the two smallest buffers, and padded with
   ``buf_1`` stages to the arrivals planned below.
 * The rest of the tree uses buffers from ``buf_1`` up, with a slew aim of 0.15
-  ns at the slow corner and leaf clusters of up to 100 um, and registers are
+  ns at the slow corner and leaf clusters of up to 100 um that never take more
+  sinks than the library's fanout limit of 8, and registers are
   placed in lines by their clock, so that a gated net spans less of the core.
   Clusters of 60 um (release 1.2) left leaves of about three registers, and
   100 um took 0.25 mW off the tree in the workload (run record 18).
@@ -391,15 +392,15 @@ Each SRAM's clock sets three kinds of path. Its read data leaves the macro
 about 5.5 ns after its clock at the slow corner and goes to capture registers
 on the engine tree, so every picosecond of early clock adds to the read paths'
 setup slack. Its address, data and enables come from registers on the same
-tree, so an early clock takes the same from their setup slack, which is 3.5 to
-4 ns. Their hold is what binds. The macro holds its inputs for 0.39 ns after
-its clock at the fast corner, while a launch register near the mean delivers a
-new value about 0.2 ns after its own clock, and the constraints add 0.05 ns of
-hold uncertainty. An SRAM clocked at the mean would need a hold cell on every
-input, and the routed repair keeps 0.1 ns of margin on top. A clock arrival on
-this tree scales by about 0.45 from the slow to the fast corner, so the clock
-must come about 1 ns early at the slow corner before the inputs meet hold
-unpadded.
+tree, so an early clock takes the same from their setup slack, which is 3.55
+to 4.27 ns with the arrivals of run N. Their hold is what binds. The macro holds its inputs for 0.39 ns after
+its clock at the fast corner, while the worst inputs (``A_DIN``, ``A_ADDR``)
+change 0.03 to 0.26 ns after the mean there, and the constraints add 0.05 ns
+of hold uncertainty. An SRAM clocked at the mean would need a hold cell on
+every input, and the routed repair keeps 0.1 ns of margin on top. A clock
+arrival on this tree scales by about 0.45 from the slow to the fast corner, so
+the clock must come 0.6 to 1.1 ns early at the slow corner, by the SRAM,
+before the inputs meet hold unpadded.
 
 We derived each window from the SRAM's own paths on a routed layout of the
 release's flow, before the routed repair padded anything (``make
@@ -479,14 +480,18 @@ the SRAM's feed reaches with no chain buffer.
 
 Every window is wide on the early side, so the plan takes each SRAM about as
 early as its feed reaches without chain buffers, which costs no power beyond
-the feed itself: TT1, TT2, BANK0, BANK1 and SB at −1.05 to −1.10 ns. TT0 and
-TT3, at the ends of the tone tables' row, reach only −0.90 ns, at or a little
-after their hold bound, so their latest inputs keep a few hold cells. BL keeps
+the feed itself: TT1, TT2, BANK0, BANK1 and SB at −1.05 to −1.10 ns. TT1 and
+TT2 reach only −1.01 and −1.02 ns on the routed wires and stay there, inside
+their windows. TT0 and TT3, at the ends of the tone tables' row, reach only
+−0.90 ns, at or a little after their hold bound, so their latest inputs keep a
+few hold cells, and so may SB, whose plan lies 0.01 ns after its bound. BL keeps
 −0.95 ns, between its bound and its reach. The worst inputs are write data
 (``A_DIN``) and addresses (``A_ADDR``) from registers near the mean.
 
 The window of ±0.10 ns is what the routed wires move a clock pin after the
-routed repair's last trim, with room. Each SRAM clock pin has a ``buf_4``
+routed repair's last trim, with room. It is a tolerance, not a region where
+hold is met unpadded: its late edge lies past the hold bound of TT0, TT1, TT3
+and SB, and an SRAM there takes hold cells from the routed repair. Each SRAM clock pin has a ``buf_4``
 repeater of its own, at the pin of the tree net it taps that lies nearest the
 SRAM, and chain buffers (``buf_1``, about 0.086 ns each at the slow corner)
 ahead of it set the arrival. The nets beside the far SRAMs arrive too late for
@@ -502,8 +507,9 @@ within 0.5 ns of the mean (``port_skew_ns``), and we hold it to 0.40 ns as a
 goal. Release 1.2 clocked these eight registers 0.42 ns early, and the
 sign-off read 0.455 ns of port skew: the tree builder had padded them to the
 gated registers' latency with large buffers, which the resize of the idle tree
-to the smallest buffers shortened. They are now padded with ``buf_1`` stages at
-the ``clk`` pin to 0.10 ns before the mean. That keeps them well inside the
+to the smallest buffers shortened. They are now padded with ``buf_1``
+stages between the ``clk`` pin and these registers to 0.10 ns before the mean.
+The root gate and the SRAM feeds behind it tap the pin ahead of the padding. That keeps them well inside the
 port budget, with room for a top-level change, with the fewest stages that
 reach it, because each stage toggles in idle and costs about 2 uW there.
 
@@ -513,8 +519,15 @@ registers one buffer level more than the free ones, and the resize of the idle
 tree left that level a ``buf_1`` behind the gate itself, so the gated registers
 came 0.5 ns after the free ones. The free branch is now padded at its root to
 the gated registers' mean, and a leaf more than 0.07 ns before the latest leaf
-gets one more buffer. The ``pclk`` period is 20.8 ns, so the spread limit of
-0.15 ns serves the port budgets and the shift mode, not the internal paths.
+gets one more buffer. This one pass holds the spread to 0.15 ns only where it
+was at most 0.22 ns before, so the clock report checks the spread on the
+routed block and fails above 0.15 ns. The ``pclk`` period is 20.8 ns, so the
+spread limit serves the port budgets and the shift mode, not the internal
+paths.
+
+The idle trees cost 0.10 mW of release 1.3's 0.187 mW in idle (0.065 mW the
+free-running ``clk`` part, 0.035 mW ``pclk``), against an idle target of 0.30
+mW, which is 1.3% of the 22.27 mW at full load.
 
 Resets and crossings
 --------------------
@@ -612,3 +625,110 @@ straps that are the block's supply pins. Nothing is drawn on TopMetal2, which
 belongs to the top level. Signals use Metal1 to Metal5. The sheet allows 2% of
 static drop on each rail; the block and the top share it, so the block keeps
 to 1%.
+
+Interrupt ECO
+-------------
+
+Release 1.4 adds an interrupt to release 1.3's routed block as a functional
+ECO. The firmware can then sleep between frames instead of polling ``STATUS``,
+and every poll it saves keeps the root gate closed. Release 1.3's RTL,
+constraints and layout scripts stay as they are. The RTL, testbench and
+constraint changes form one patch, and a script adds the logic to a copy of the
+routed database. No released cell moves.
+
+Logic
+~~~~~
+
+The ``clk`` side adds the status bit ``FRAME_DONE``, the register
+``IRQ_ENABLE`` at 0x020 and a pending flag. The flag is registered from the
+next state of the five status bits and of the enables, so it changes on the
+same edge as they do and always equals the OR of the enabled bits. Status bits
+1 to 4 are plain flops on the engine clock with no gate of their own, so their
+D pins carry their next state, and the ECO reads those nets. The flag
+crosses into ``pclk`` through a ``sync_2ff`` wrapper, whose second flop drives
+``irq`` directly, as the APB outputs are driven from flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Function
+   * - ``u_csr.write_irq_enable``
+     - transfer gate
+     - ``rst_n``
+     - write strobe of 0x020, with the other write strobes
+   * - ``u_csr.irq_enable[5:1]``
+     - transfer gate
+     - ``rst_n``
+     - ``IRQ_ENABLE``, loaded by its strobe like ``CTRL``
+   * - ``u_csr.frame_done``
+     - engine clock
+     - ``rst_n``
+     - ``STATUS.FRAME_DONE``, set by the hop step's end (``hop_done``)
+   * - ``u_csr.irq_pending``
+     - engine clock
+     - ``rst_n``
+     - OR of the enabled status bits
+   * - ``u_irq_sync.meta``, ``u_irq_sync.q``
+     - ``pclk``, free-running
+     - ``presetn``, synchronized
+     - synchronizer, ``q`` drives ``irq``
+
+Every bit and enable changes on an edge that the root gate passes: events
+occur while a frame runs, and writes while a transfer holds the gate open. The
+flag is clocked with the status bits, so it never waits for an edge that the
+gate may not pass. The eight ``clk`` flops are gated and cost nothing in idle.
+The two synchronizer flops must follow the flag without any transfer, so they
+are on the free-running ``pclk`` tree. Their clock pins are the change's idle
+cost, about 1 uW at 48 MHz against the idle target of 0.30 mW and release
+1.3's 0.187 mW.
+
+The read and refusal logic of release 1.3 is not rebuilt. For 0x020 the
+released logic refuses the transfer and returns 0, and for 0x008 it returns 0
+in bit 5. The ECO therefore adds the new read terms in front of the D pins of
+``rsp_rdata[5:1]`` with one gate each, and masks ``rsp_error`` for 0x020. A
+memory access ending in the same cycle still takes the response, as in the
+released logic. The address decode reads ``csr_req_addr[12:2]``, and the write
+strobe is ``req_valid`` and ``req_write`` at 0x020, which no refusal can stop.
+
+Crossing and timing
+~~~~~~~~~~~~~~~~~~~
+
+The flag is a flop output and the only foreign signal into the synchronizer,
+so the crossing is a plain two-flop synchronizer. The existing bound of one
+``clk`` period from ``clk`` to ``pclk`` covers the wire from the flag to the
+first flop. ``irq`` gets the APB outputs' budget, 10 ns of the 20.8 ns
+``pclk`` period for the top. The interface document gives the edges.
+
+Size and place
+~~~~~~~~~~~~~~
+
+We estimate 80 cells: the 10 scan flip-flops, about 34 gates (address decode
+7, transfer and memory qualifiers 6, enables 5, ``FRAME_DONE`` 2, flag 4, read
+and response 10), one buffer for each of about 31 released nets that the new
+gates read, and a few delay cells where a new scan or functional path misses
+the hold margin. The buffers stand beside the released nets' drivers, so the
+released paths keep their loads. Reading the lane acknowledges and the address
+bits straight slowed the read path into ``rsp_rdata`` by up to 0.6 ns in the
+first trial.
+
+The ``csr`` registers that the logic reads lie between x = 640 and 1,160 um and
+y = 700 and 960 um, and the new gates and ``clk`` flops are placed in free
+sites among them, each at the mean place of the cells it connects. The response
+gates stand beside their registers. The synchronizer stands beside the APB
+pins, next to the ``pclk`` flops of the APB crossing (x about 190 um), and
+``irq`` leaves on the west edge at y = 802.62 um, two tracks from
+``apb_pslverr`` and ``presetn``, inside the APB pins' region. The flag's wire to
+the synchronizer is about 1 mm long.
+
+The new flops join the nearest leaf of their own clock's tree, reset tree and
+scan enable tree that has room under the library's fanout limit of 8. A tree is
+found from a released register of the same clock and reset: the status bits for
+the engine clock, the write strobes for the transfer gate, and the APB
+acknowledge synchronizer for the free-running ``pclk`` and its synchronized
+reset, so the new synchronizer never lands behind the APB request gate. Each one
+goes into a scan chain ahead of the nearest released scan flop of its clock, so
+chain 7 keeps the ``pclk`` flops and no chain ends on a synchronizer's first
+stage.
