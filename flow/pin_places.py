@@ -7,7 +7,8 @@ script reads each signal pin's one rectangle from that LEF and writes one fixed 
     python3 flow/pin_places.py --lef RELEASED.lef --release 1.2 --out flow/pin_places.tcl
 
 With --check BUILT.lef it writes nothing and compares the signal pins of a built abstract with the
-released one instead: the same ports, each on the same layer with the same rectangle.
+released one instead: the same ports, each on the same layer with the same rectangle. Each --new NAME is
+a port that the built abstract adds, and must have.
 """
 
 import argparse
@@ -48,6 +49,7 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--out")
     parser.add_argument("--check")
+    parser.add_argument("--new", action="append", default=[], help="a pin that the checked abstract may add")
     args = parser.parse_args()
 
     pins = read_pins(args.lef)
@@ -56,7 +58,8 @@ def main():
     if args.check:
         built = read_pins(args.check)
         faults = [f"{name} is missing" for name in sorted(set(pins) - set(built))]
-        faults += [f"{name} is new" for name in sorted(set(built) - set(pins))]
+        faults += [f"{name} is new" for name in sorted(set(built) - set(pins) - set(args.new))]
+        faults += [f"{name} is missing" for name in sorted(set(args.new) - set(built))]
         faults += [
             f"{name} is {built[name]}, released {pins[name]}"
             for name in sorted(set(pins) & set(built))
@@ -64,8 +67,9 @@ def main():
         ]
         for fault in faults:
             print(f"FAIL {fault}")
+        added = f", {len(args.new)} new" if args.new else ""
         print(f"{'FAIL' if faults else 'PASS'}: {len(built)} signal pins of {args.check} against {len(pins)} "
-              f"of release {args.release}, {len(faults)} differ")
+              f"of release {args.release}{added}, {len(faults)} differ")
         sys.exit(1 if faults else 0)
     if not args.out:
         sys.exit("--out or --check is needed")
