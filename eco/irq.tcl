@@ -176,8 +176,9 @@ set pending [add_flop u_csr.irq_pending [out $pending_next]]
 
 # READ DATA AND RESPONSE
 # IRQ_ENABLE reads on bits 5:1 and FRAME_DONE on STATUS bit 5. The released response registers take the
-# new terms in one gate ahead of their D pins, beside the register, so that the released read path, which
-# arrives last, passes a single gate. 0x020 is no longer refused.
+# new terms in one gate ahead of their D pins, beside the released gate that drove the pin, so that the
+# released read path, which arrives last, passes a single gate and keeps a short wire. 0x020 is no longer
+# refused.
 set changed_nets {}
 set anchored [dict create]
 foreach bit {1 2 3 4} {
@@ -217,7 +218,8 @@ set port_buffer [add_cell sg13g2_buf_1 irq_output [list A [out $sync]]]
 
 # PLACEMENT
 # Each new cell starts at the mean place of the released cells and pins on its nets, new neighbours
-# counted once they have a place. The synchronizer stands beside the APB pins and its clock leaves, as the
+# counted once they have a place. The response gates start at the released gate that they follow. The
+# synchronizer and the port buffer stand beside the APB pins and the synchronizer's clock leaves, as the
 # released ones do.
 proc net_places {net self} {
     set places {}
@@ -243,7 +245,8 @@ foreach inst [$block getInsts] {
 lassign [[[register u_apb_cdc.u_ack_sync.q] getBBox] xMin] sync_x
 lassign [[$irq_port getBBox] yMin] sync_y
 dict for {gate flop} $anchored {
-    dict set places $gate [$flop getLocation]
+    set released_input [expr {[$gate findITerm B1] ne "NULL" ? "B1" : "A"}]
+    dict set places $gate [[[[[$gate findITerm $released_input] getNet] getFirstOutput] getInst] getLocation]
 }
 for {set pass 0} {$pass < 3} {incr pass} {
     foreach inst $added {
@@ -309,13 +312,25 @@ proc tree_root {net} {
     }
 }
 
+# Only nets whose loads are all flip-flops count as leaves: the net that feeds a clock gate lies higher in
+# the tree, and a flop hung there arrived 0.65 ns before the registers' mean.
+proc flop_loads_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set tree_nets [dict create]
 proc tree_nets {pin root} {
     if {![dict exists $::tree_nets $pin]} {
         set nets [dict create]
         foreach inst [$::block getInsts] {
             set iterm [$inst findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $::released [$inst getName]]} {
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $::released [$inst getName]] &&
+                    [flop_loads_only [$iterm getNet]]} {
                 dict set nets [$iterm getNet] 1
             }
         }
@@ -548,12 +563,18 @@ foreach net $changed_nets {
 puts "[llength $added] cells added"
 route_again [dict values $touched]
 
-# The router's patches are lost once parasitics are extracted, so the layout is written first.
+# The router's patches are lost once parasitics are extracted, so the layout is written first. Its vias
+# keep the technology LEF's resistance, as release 1.3's database has them, because the views extract from
+# the database: with the platform's values, which the wire estimates use, the views read clock-to-output
+# up to 0.08 ns short.
+foreach {layer ohms} [cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 write_db [file join $build_dir layout 13_irq_routed.odb]
 
 # HOLD OF THE NEW PATHS
-# The new functional ends and the scan ends that the chains changed are read at the fast corner on the
-# extracted wires. Each one below the margin is listed for a delay cell in the next step.
+# The new functional ends, the released ones whose D pins the change reads or rewires, and the scan ends
+# that the chains changed are read at the fast corner on the extracted wires. Each one below the margin is listed for a delay cell in the next step.
 set hold_margin 0.1
 proc hold_slack {pin} {
     set paths [find_timing_paths -to $pin -path_delay min -scenes fast -group_path_count 1]
@@ -564,7 +585,9 @@ proc hold_slack {pin} {
 }
 
 set hold_ends {}
-foreach inst $flops {
+set changed_registers [concat [dict values $anchored] [lmap name {u_csr.overflow u_csr.hop_blocked
+    u_csr.strobe_in_frame u_csr.sample_overrun} { register $name }]]
+foreach inst [concat $flops $changed_registers] {
     lappend hold_ends func [plain_name $inst]/D
 }
 foreach inst [concat $flops $scan_followers] {

@@ -68,7 +68,11 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file [file join $build_dir reports irq_power_$net.rpt]
 }
 
-# The router's patches are lost once parasitics are extracted, so the layout is written first.
+# The router's patches are lost once parasitics are extracted, so the layout is written first, with the
+# technology LEF's via resistances for the views' extraction.
+foreach {layer ohms} [cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 write_db [file join $build_dir layout 13_irq.odb]
 write_def [file join $build_dir layout 13_irq.def]
 file mkdir [file join $build_dir final]
