@@ -141,14 +141,8 @@ says = "TT0 clock arrives"
 needs = ["build/flow/final/demod.odb", "build/flow/layout/eco_slow.spef", "build/flow/layout/eco_fast.spef"]
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models are the ones that make views writes from the routed database.
-[[rebuilt]]
-committed = "views/demod.lef"
-built = "build/views/demod.lef"
-
-[[rebuilt]]
-committed = "views/demod_*.lib"
-built = "build/views/demod_*.lib"
+# The committed abstract and timing models are release 1.4's, written from the block with the interrupt
+# ECO and held by its own configuration. Release 1.3's are those of its tag.
 
 # A pin of the built abstract is moved off its place in the routed DEF. The views check reads only built
 # files, so it runs on the damaged copy as it stands.
