@@ -705,9 +705,9 @@ first flop. ``irq`` gets the APB outputs' budget, 10 ns of the 20.8 ns
 Size and place
 ~~~~~~~~~~~~~~
 
-We estimate 80 cells: the 10 scan flip-flops, about 34 gates (address decode
+We estimate 80 cells: the 10 scan flip-flops, about 35 gates (address decode
 7, transfer and memory qualifiers 6, enables 5, ``FRAME_DONE`` 2, flag 4, read
-and response 10), one buffer for each of about 31 released nets that the new
+and response 10, the port buffer of ``irq``), one buffer for each of about 31 released nets that the new
 gates read, and a few delay cells where a new scan or functional path misses
 the hold margin. The buffers stand beside the released nets' drivers, so the
 released paths keep their loads. Reading the lane acknowledges and the address
@@ -717,7 +717,8 @@ first trial.
 The ``csr`` registers that the logic reads lie between x = 640 and 1,160 um and
 y = 700 and 960 um, and the new gates and ``clk`` flops are placed in free
 sites among them, each at the mean place of the cells it connects. The response
-gates stand beside their registers. The synchronizer stands beside the APB
+gates stand beside the released gates whose outputs they take in, so that the
+released read path keeps a short wire and passes one gate more. The synchronizer stands beside the APB
 pins, next to the ``pclk`` flops of the APB crossing (x about 190 um), and
 ``irq`` leaves on the west edge at y = 802.62 um, two tracks from
 ``apb_pslverr`` and ``presetn``, inside the APB pins' region. The flag's wire to
