@@ -274,8 +274,8 @@ check-pins: $(VIEWS)/$(TOP).lef flow/pin_places.py
 # Release 1.4 is release 1.3's routed block with the interrupt added by a script. The RTL, testbench and
 # constraint changes are one patch, applied to a copy of the sources in $(ECO_SOURCE). The copy's own
 # targets then build the changed RTL's netlist, and the views and checks of the changed block, with the
-# changed constraints. The copy is staged first and synchronized by content, so that only changed files
-# get a new date.
+# changed constraints. The copy is staged first and synchronized by content without the stage's dates, so
+# that only changed files get a new date and the copy's targets are not made again.
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_STAGE := $(ECO_DIR)/stage
@@ -294,7 +294,7 @@ eco-source:
 	mkdir -p $(ECO_STAGE) $(ECO_SOURCE)
 	cp -r $(ECO_FILES) $(ECO_STAGE)/
 	patch -p1 -s -d $(ECO_STAGE) < $(ECO_PATCH)
-	rsync -a --checksum --delete --exclude /build $(ECO_STAGE)/ $(ECO_SOURCE)/
+	rsync -a --no-times --checksum --delete --exclude /build $(ECO_STAGE)/ $(ECO_SOURCE)/
 	sed -E 's#"(rtl|tb|constraints)/#"$(ECO_SOURCE)/\1/#' $(ECO_SOURCE)/design.json > $(ECO_DIR)/design.json
 
 eco-synth: eco-source
