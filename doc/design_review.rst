@@ -266,7 +266,7 @@ bench runs are named as in ``design.json``.
      - Leaf clusters of 100 um hold about 8.3 registers at the density that
        60 um clusters gave, so about half the leaf drivers would exceed the
        library's fanout limit of 8, and the idle trees have no fanout aim.
-          - not seen in the layout
+     - not seen in the layout
      - The tree builder's cluster size is the fanout limit of 8 (settings,
        clock tree stage), whatever the diameter, and the idle trees are
        rebuilt in place with the tree builder's levels. The plan now states

@@ -667,7 +667,7 @@ First access after a reset
      * - ``rst_n``
        - The third ``pclk`` edge after the fifth ``clk`` edge
        - Completes at its second edge with ``apb_pslverr`` and has no effect
-          * - ``presetn``
+     * - ``presetn``
        - The seventh ``pclk`` edge, or later while a request that the ``clk``
          side saw before the reset is still open
        - Waits with ``apb_pready`` low and starts at that edge

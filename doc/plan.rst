@@ -276,11 +276,11 @@ and odd bins in BANK1, one pair every second cycle. A pair could go only when
 both bins were done and was needed when either was first named, so a schedule
 whose first slots name one bin of every pair and whose last slots name the
 other stalled each pass by up to ``2P + 5`` cycles, a bound of 145.5 cycles a
-vector at 30 bins, and 145 was measured (run record 17). Moving bins one at a time in the same banks would not have
-been enough: a schedule that names only even bins leaves all the work to
-BANK0, one bin every second cycle. With the bank chosen by ``b[0]`` and
-``r[0]``, every bin's two accesses fall in different banks in one cycle,
-whatever the schedule.
+vector at 30 bins, and 145 was measured (run record 17). Moving bins one at a
+time in the same banks would not have been enough: a schedule that names only
+even bins leaves all the work to BANK0, one bin every second cycle. With the
+bank chosen by ``b[0]`` and ``r[0]``, every bin's two accesses fall in
+different banks in one cycle, whatever the schedule.
 
 Size
 ----
@@ -295,9 +295,9 @@ slots (run record 01).
 Since group clock gates replaced the hold multiplexers after freeze, and the
 swap moved single bins (release 1.2), the design at 24 bins synthesizes to
 40,160 logic cells and 8,149 registers, 8,060 on ``clk`` and 89 on ``pclk``
-(run record 18). That count is the design's size; nothing was added or left out to move
-it. The estimate left out most of the storage outside the register file and
-the banks: the three frequency tables (720 bits), the thresholds (512), the
+(run record 18). That count is the design's size; nothing was added or left out
+to move it. The estimate left out most of the storage outside the register file
+and the banks: the three frequency tables (720 bits), the thresholds (512), the
 schedule (256), the 16-entry result FIFO with its extra entry (about 1,100) and
 the hop sums (640), about 3,200 registers with their scan and gating, and the
 fill, spill and accumulate multiplexers of a register file that has six write
@@ -392,15 +392,15 @@ Each SRAM's clock sets three kinds of path. Its read data leaves the macro
 about 5.5 ns after its clock at the slow corner and goes to capture registers
 on the engine tree, so every picosecond of early clock adds to the read paths'
 setup slack. Its address, data and enables come from registers on the same
-tree, so an early clock takes the same from their setup slack, which is 3.55
-to 4.27 ns with the arrivals of run N. Their hold is what binds. The macro holds its inputs for 0.39 ns after
-its clock at the fast corner, while the worst inputs (``A_DIN``, ``A_ADDR``)
-change 0.03 to 0.26 ns after the mean there, and the constraints add 0.05 ns
-of hold uncertainty. An SRAM clocked at the mean would need a hold cell on
-every input, and the routed repair keeps 0.1 ns of margin on top. A clock
-arrival on this tree scales by about 0.45 from the slow to the fast corner, so
-the clock must come 0.6 to 1.1 ns early at the slow corner, by the SRAM,
-before the inputs meet hold unpadded.
+tree, so an early clock takes the same from their setup slack, which is 3.55 to
+4.27 ns with the arrivals of run N. Their hold is what binds. The macro holds
+its inputs for 0.39 ns after its clock at the fast corner, while the worst
+inputs (``A_DIN``, ``A_ADDR``) change 0.03 to 0.26 ns after the mean there, and
+the constraints add 0.05 ns of hold uncertainty. An SRAM clocked at the mean
+would need a hold cell on every input, and the routed repair keeps 0.1 ns of
+margin on top. A clock arrival on this tree scales by about 0.45 from the slow
+to the fast corner, so the clock must come 0.6 to 1.1 ns early at the slow
+corner, by the SRAM, before the inputs meet hold unpadded.
 
 We derived each window from the SRAM's own paths on a routed layout of the
 release's flow, before the routed repair padded anything (``make
@@ -491,27 +491,29 @@ few hold cells, and so may SB, whose plan lies 0.01 ns after its bound. BL keeps
 The window of ±0.10 ns is what the routed wires move a clock pin after the
 routed repair's last trim, with room. It is a tolerance, not a region where
 hold is met unpadded: its late edge lies past the hold bound of TT0, TT1, TT3
-and SB, and an SRAM there takes hold cells from the routed repair. Each SRAM clock pin has a ``buf_4``
-repeater of its own, at the pin of the tree net it taps that lies nearest the
-SRAM, and chain buffers (``buf_1``, about 0.086 ns each at the slow corner)
-ahead of it set the arrival. The nets beside the far SRAMs arrive too late for
-the plan, so SB's repeater stands at a trunk buffer beside the root gate, and
-the four tone tables share one feed wire from the root gate to a hub buffer
-below the middle of their row, with their repeaters at the hub. An early SRAM
-clock costs power in its wire, about 15 uW for each millimetre in the
-workload, and the shared feed halves the tone tables' wire (run record 18).
+and SB, and an SRAM there takes hold cells from the routed repair. Each SRAM
+clock pin has a ``buf_4`` repeater of its own, at the pin of the tree net it
+taps that lies nearest the SRAM, and chain buffers (``buf_1``, about 0.086 ns
+each at the slow corner) ahead of it set the arrival. The nets beside the far
+SRAMs arrive too late for the plan, so SB's repeater stands at a trunk buffer
+beside the root gate, and the four tone tables share one feed wire from the
+root gate to a hub buffer below the middle of their row, with their repeaters
+at the hub. An early SRAM clock costs power in its wire, about 15 uW for each
+millimetre in the workload, and the shared feed halves the tone tables' wire
+(run record 18).
 
 The free-running ``clk`` registers include ``pin_frame`` and ``pin_valid``,
 which capture the sample bus. The sign-off holds every register on a port path
 within 0.5 ns of the mean (``port_skew_ns``), and we hold it to 0.40 ns as a
-goal. Release 1.2 clocked these eight registers 0.42 ns early, and the
-sign-off read 0.455 ns of port skew: the tree builder had padded them to the
-gated registers' latency with large buffers, which the resize of the idle tree
-to the smallest buffers shortened. They are now padded with ``buf_1``
-stages between the ``clk`` pin and these registers to 0.10 ns before the mean.
-The root gate and the SRAM feeds behind it tap the pin ahead of the padding. That keeps them well inside the
-port budget, with room for a top-level change, with the fewest stages that
-reach it, because each stage toggles in idle and costs about 2 uW there.
+goal. Release 1.2 clocked these eight registers 0.42 ns early, and the sign-off
+read 0.455 ns of port skew: the tree builder had padded them to the gated
+registers' latency with large buffers, which the resize of the idle tree to the
+smallest buffers shortened. They are now padded with ``buf_1`` stages between
+the ``clk`` pin and these registers to 0.10 ns before the mean. The root gate
+and the SRAM feeds behind it tap the pin ahead of the padding. That keeps them
+well inside the port budget, with room for a top-level change, with the fewest
+stages that reach it, because each stage toggles in idle and costs about 2 uW
+there.
 
 ``pclk`` feeds 45 free registers and, through the APB request gate, 44 that
 load only during a transfer. In release 1.2 the tree builder gave the gated
@@ -613,8 +615,9 @@ one stage after the hop monitor.
 
 Each TT macro is 416.64 × 118.78 um, so the north row takes 1,667 um of the
 2,211 um width, with about 180 um channels between the tables. The two banks
-(784.48 × 118.78 um each) and their 40 um channel take 1,609 um of the south edge, which leaves about
-600 um at the south-east corner for the sample and tone-update pins.
+(784.48 × 118.78 um each) and their 40 um channel take 1,609 um of the south
+edge, which leaves about 600 um at the south-east corner for the sample and
+tone-update pins.
 
 Power grid
 ----------
@@ -646,7 +649,7 @@ same edge as they do and always equals the OR of the enabled bits. Status bits
 1 to 4 are plain flops on the engine clock with no gate of their own, so their
 D pins carry their next state, and the ECO reads those nets. The flag
 crosses into ``pclk`` through a ``sync_2ff`` wrapper, whose second flop drives
-``irq`` directly, as the APB outputs are driven from flops.
+``irq`` through a port buffer, as the APB outputs are driven.
 
 .. list-table::
    :header-rows: 1
@@ -705,27 +708,31 @@ first flop. ``irq`` gets the APB outputs' budget, 10 ns of the 20.8 ns
 Size and place
 ~~~~~~~~~~~~~~
 
-We estimate 80 cells: the 10 scan flip-flops, about 35 gates (address decode
-7, transfer and memory qualifiers 6, enables 5, ``FRAME_DONE`` 2, flag 4, read
-and response 10, the port buffer of ``irq``), one buffer for each of about 31 released nets that the new
-gates read, and a few delay cells where a new scan or functional path misses
-the hold margin. The buffers stand beside the released nets' drivers, so the
-released paths keep their loads. Reading the lane acknowledges and the address
-bits straight slowed the read path into ``rsp_rdata`` by up to 0.6 ns in the
-first trial.
+We estimate 80 cells: the 10 scan flip-flops, about 35 gates (address decode 7,
+transfer and memory qualifiers 6, enables 5, ``FRAME_DONE`` 2, flag 4, read and
+response 10, the port buffer of ``irq``), one tap cell for each of about 31
+released nets that the new gates read, and a few delay cells where a new scan
+or functional path misses the hold margin. A tap is a buffer beside the
+released net's driver, so the released paths keep their loads. Where the net
+already drives eight pins, the tap stands behind a buffer or inverter that the
+net drives, and is an inverter itself behind an inverter. Reading the lane
+acknowledges and the address bits straight slowed the read path into
+``rsp_rdata`` by up to 0.6 ns in the first trial.
 
 The ``csr`` registers that the logic reads lie between x = 640 and 1,160 um and
 y = 700 and 960 um, and the new gates and ``clk`` flops are placed in free
 sites among them, each at the mean place of the cells it connects. The response
 gates stand beside the released gates whose outputs they take in, so that the
-released read path keeps a short wire and passes one gate more. The synchronizer stands beside the APB
-pins, next to the ``pclk`` flops of the APB crossing (x about 190 um), and
-``irq`` leaves on the west edge at y = 802.62 um, two tracks from
-``apb_pslverr`` and ``presetn``, inside the APB pins' region. The flag's wire to
-the synchronizer is about 1 mm long.
+released read path keeps a short wire and passes one gate more. The
+synchronizer stands beside the APB pins, next to the ``pclk`` flops of the APB
+crossing (x about 190 um), and ``irq`` leaves on the west edge at y = 802.62
+um, two tracks from ``apb_pslverr`` and ``presetn``, inside the APB pins'
+region. The flag's wire to the synchronizer is about 1 mm long.
 
 The new flops join the nearest leaf of their own clock's tree, reset tree and
-scan enable tree that has room under the library's fanout limit of 8. A tree is
+scan enable tree that has room under the library's fanout limit of 8. A leaf is
+a net whose loads are all flops, so that no new flop hangs on a net that feeds
+a clock gate, higher in the tree. A tree is
 found from a released register of the same clock and reset: the status bits for
 the engine clock, the write strobes for the transfer gate, and the APB
 acknowledge synchronizer for the free-running ``pclk`` and its synchronized

@@ -287,3 +287,50 @@ clocks before the tree).
      -
      - 0
      - 934,035
+   * - 19_irq_eco, first trials
+     - working tree
+     - ECO, routed repair's extraction only
+     - +0.17 to +0.26
+     -
+     - +0.10
+     -
+     - 0
+     -
+   * - 19_irq_eco, sign-off of the ECO configuration with --record
+     - working tree (before b0f2521)
+     - whole sign-off of the ECO'd block, SIGNOFF PASS
+     - +0.499
+     - 0
+     - +0.112
+     -
+     - 0
+     - 935,318
+   * - 19_irq_eco, response gates at their released gates
+     - working tree (b0f2521)
+     - ECO, sign-off slack only, recorded
+     - +0.556
+     - 0
+     - +0.112
+     -
+     -
+     -
+   * - 19_irq_eco, first release run
+     - 5842312
+     - make signoff, clean checkout, release bars, both blocks; ECO'd block
+       SIGNOFF PASS, release 1.3's faults stopped by a full disk
+     - +0.556
+     - 0
+     - +0.112
+     -
+     - 0
+     - 935,303
+   * - 19_irq_eco, release run
+     - cfd8d99 (tag v1.4)
+     - make signoff, clean checkout, release bars, both blocks, SIGNOFF PASS
+       on both
+     - +0.556
+     - 0
+     - +0.112
+     -
+     - 0
+     - 935,303
