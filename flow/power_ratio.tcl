@@ -93,9 +93,10 @@ set ratio [expr {$cells_mw(idle) / $cells_mw(full)}]
 puts $report [format "power_ratio %.4f (limit %.4f)" $ratio $idle_limit]
 
 # TARGETS
-# Standard-cell power of release 1.1, in mW
+# Standard-cell power in mW: idle as set at release 1.1, full load release 1.2's 22.40 mW, the bar since
+# release 1.3
 set idle_target 0.30
-set full_target 25.0
+set full_target 22.40
 puts $report [format "power_idle_target %.4f mW (at most %.2f)" $cells_mw(idle) $idle_target]
 puts $report [format "power_full_target %.4f mW (at most %.2f)" $cells_mw(full) $full_target]
 
