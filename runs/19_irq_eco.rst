@@ -81,6 +81,11 @@ The new paths, from the script's timing on the routed repair's extraction
      - +0.40
      - +0.13
 
+The path into ``irq`` was timed again after the release run, in the layout
+tool's timer on the ECO'd database with the sign-off's extracted parasitics of
+that run and the patched functional constraints (derates included), one corner
+a session: setup +9.142 ns slow and +9.828 ns fast, hold +0.831 ns slow and
++0.276 ns fast, against the output delay of 10 ns (0 ns minimum) on ``pclk``.
 The sign-off's own figures are in the table at the end.
 
 Failed trials
@@ -152,6 +157,11 @@ within 0.056 ns of its plan, ``pclk`` spread 0.078 ns, free-running registers
 (EQUIVALENT), the views check (56 passed) and the pins (the 228 of release 1.2
 equal, and ``irq`` new). The whole run took 103 minutes.
 
+The power check of that run still held full-load power to 25.0 mW, where the
+bar has been release 1.2's 22.40 mW since release 1.3. Commit 2ef884f set it to
+22.40 mW, and ``make power-ratio`` with it on the release run's builds passed
+for both blocks (22.27 and 22.29 mW) and failed with the bar set to 22.20 mW.
+
 .. list-table::
    :header-rows: 1
 
@@ -200,6 +210,7 @@ equal, and ``irq`` new). The whole run took 103 minutes.
 
 Not run: ``make census`` and ``make sram-paths`` on the ECO'd block (they
 read release 1.3's layout stages). The kit's extra DRC rules ran by hand on
-the working tree's GDS of the same DEF (a copy of the configuration without
-``[decks] extra_rules = false``, ``--only drc``): 862 rules, 0 markers, in 77
-minutes.
+the release run's GDS of the ECO'd block, with a copy of the ECO's
+configuration that sets ``[decks] extra_rules = true``, in ``signoff run``
+with ``--only drc``: 862 rules, 0 markers, in 82 minutes. A first such
+run, on the working tree's GDS of the same DEF, gave the same in 77 minutes.
