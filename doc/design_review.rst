@@ -5,11 +5,11 @@ The plan was reviewed before design work from the hand-off sheet and the plan
 alone, by working concrete cases through it. A second reading of the plan added
 the cases R1 to R4, a review of the later change to the swap order the cases R5
 to R8, and a review of the swap of single bins (release 1.2) the cases R9 to
-R17, a review of the clock plan (release 1.3) the cases R18 to R20, a review
-of the clock plan's release values the cases R21 to R28, and a review of the
-interrupt ECO (release 1.4) the cases from R29. Each row gives the failing case, its severity, the fix that
-the plan and the specification took, and the test or run that covers it. The
-bench runs are named as in ``design.json``.
+R17, a review of the clock plan (release 1.3) the cases R18 to R20, a review of
+the clock plan's release values the cases R21 to R28, and a review of the
+interrupt ECO (release 1.4) the cases from R29. Each row gives the failing
+case, its severity, the fix that the plan and the specification took, and the
+test or run that covers it. The bench runs are named as in ``design.json``.
 
 .. list-table::
    :header-rows: 1

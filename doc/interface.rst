@@ -563,12 +563,13 @@ has followed a clearing write one ``pclk`` edge before ``apb_pready`` rises and
 two edges before the transfer completes. Where a synchronizer edge counts late
 on silicon, ``irq`` follows one edge later, which is still before the transfer
 completes. The flag's wire into ``pclk`` is bounded at one ``clk`` period, so
-an edge up to one ``clk`` period after the flag changes may count late. A firmware read of ``irq`` after the clearing write has completed,
-or a return from its handler, therefore sees ``irq`` low unless an event has
-set an enabled bit since. A write that clears the last enabled bit in the same
-cycle as an event sets another enabled bit keeps ``irq`` high without a break.
-A write of 1 to ``IRQ_ENABLE`` for a bit that is already set raises ``irq`` in
-the same way as the event would.
+an edge up to one ``clk`` period after the flag changes may count late. A
+firmware read of ``irq`` after the clearing write has completed, or a return
+from its handler, therefore sees ``irq`` low unless an event has set an enabled
+bit since. A write that clears the last enabled bit in the same cycle as an
+event sets another enabled bit keeps ``irq`` high without a break. A write of 1
+to ``IRQ_ENABLE`` for a bit that is already set raises ``irq`` in the same way
+as the event would.
 
 ``irq`` is a level. A bit that is set and cleared again within about two
 ``pclk`` cycles may never show on ``irq``, or show for one ``pclk`` cycle only,
