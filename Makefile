@@ -18,7 +18,7 @@ SHELL := bash
 
 include tools/flow.mk
 
-.PHONY: signoff-released synth floorplan global place cts global_route route gds picture pictures clock_report clock-check census sram-paths check \
+.PHONY: synth floorplan global place cts global_route route gds picture pictures clock_report clock-check census sram-paths check \
 	equiv equiv-final ci-flow \
 	signoff-early ci ci-signoff signoff clean FORCE
 
@@ -202,10 +202,10 @@ equiv: $(LAYOUT)/7_stitch.odb
 	$(call logged,$(equivalence),equiv)
 	@tail -3 $(LOGS)/equiv.log
 
-# The routed block's netlist against the RTL, for a block that a script has changed after routing.
+# The routed block's netlist against the RTL, spare cells included.
 equiv-final: $(FINAL)/$(TOP).odb
 	mkdir -p $(BUILD)/equiv/in
-	$(call logged,EQUIV_NETLIST_DIR=$(EQUIV_DIR)/in $(call lay_out,eco/equiv_netlist.tcl),equiv_netlist)
+	$(call logged,EQUIV_STAGE=final $(equiv_netlist),equiv_netlist)
 	$(call logged,$(equiv_reference),equiv_reference)
 	$(call logged,$(equivalence),equiv)
 	@tail -3 $(LOGS)/equiv.log
@@ -230,7 +230,7 @@ ci-signoff:
 		> $(LOGS)/signoff_ci.log 2>&1 || (tail -40 $(LOGS)/signoff_ci.log; false)
 	@grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(LOGS)/signoff_ci.log
 
-ci: ci-signoff ci-flow bench eco-ci
+ci: ci-signoff ci-flow bench
 
 # SIGN-OFF
 # Every result from the sources: the flow to GDS, the whole sign-off and the project's own checks.
@@ -238,16 +238,11 @@ ci: ci-signoff ci-flow bench eco-ci
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/so_full
 
-# Release 1.3's block and release 1.4's ECO on it are signed off side by side, once release 1.3's routed
-# database is built.
-signoff: route
-	$(MAKE) -j 2 signoff-released eco-signoff
-
-signoff-released: gds netlist views
+signoff: gds netlist views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF)' $(LOGS)/signoff.log; exit $$status
 	$(MAKE) check CHECK_STAGE=8_placed
-	$(MAKE) scan-sim four-state power-ratio bench30 clock_report census check-pins
+	$(MAKE) scan-sim four-state power-ratio bench30 clock_report census check-pins equiv-final
 
 clean:
 	rm -rf $(BUILD)/synth $(LAYOUT) $(SUMS) $(LOGS) $(REPORTS) $(FINAL) $(BUILD)/equiv $(BUILD)/placed.png \
@@ -263,94 +258,9 @@ pin-table: $(FINAL)/$(TOP).def flow/pin_table.py
 	python3 flow/pin_table.py --def $< --doc doc/integration.rst
 
 # PIN CHECK
-# The built abstract keeps the signal pins of release 1.2 (commit aa9133c), shape for shape.
-RELEASED_PINS := aa9133c
+# The built abstract keeps the signal pins of release 1.4 (commit cfd8d99), shape for shape.
+RELEASED_PINS := cfd8d99
 .PHONY: check-pins
 check-pins: $(VIEWS)/$(TOP).lef flow/pin_places.py
-	git show $(RELEASED_PINS):views/$(TOP).lef > $(VIEWS)/released_1.2.lef
-	python3 flow/pin_places.py --lef $(VIEWS)/released_1.2.lef --release 1.2 --check $(VIEWS)/$(TOP).lef
-
-# ECO: INTERRUPT
-# Release 1.4 is release 1.3's routed block with the interrupt added by a script. The RTL, testbench and
-# constraint changes are one patch, applied to a copy of the sources in $(ECO_SOURCE). The copy's own
-# targets then build the changed RTL's netlist, and the views and checks of the changed block, with the
-# changed constraints. The copy is staged first and synchronized by content without the stage's dates, so
-# that only changed files get a new date and the copy's targets are not made again.
-ECO_DIR := build/eco
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_STAGE := $(ECO_DIR)/stage
-ECO_PATCH := eco/irq.patch
-ECO_FILES := Makefile design.json rtl tb constraints flow tools tests model eco
-ECO_FINAL := $(ECO_SOURCE)/build/flow/final
-ECO_VIEWS := $(ECO_SOURCE)/build/views
-ECO_OUT := $(ECO_DIR)/so_full
-# The copy's targets behind the ECO take its routed block as given.
-ECO_MAKE = $(MAKE) -C $(ECO_SOURCE) THREADS=$(THREADS) -o build/flow/final/$(TOP).def -o build/flow/layout/13_irq.odb
-
-.PHONY: eco-source eco-synth eco eco-gds eco-views eco-checks eco-check-pins eco-ci eco-signoff
-
-eco-source:
-	rm -rf $(ECO_STAGE)
-	mkdir -p $(ECO_STAGE) $(ECO_SOURCE)
-	cp -r $(ECO_FILES) $(ECO_STAGE)/
-	patch -p1 -s -d $(ECO_STAGE) < $(ECO_PATCH)
-	rsync -a --no-times --checksum --delete --exclude /build $(ECO_STAGE)/ $(ECO_SOURCE)/
-	sed -E 's#"(rtl|tb|constraints)/#"$(ECO_SOURCE)/\1/#' $(ECO_SOURCE)/design.json > $(ECO_DIR)/design.json
-
-eco-synth: eco-source
-	$(MAKE) -C $(ECO_SOURCE) synth THREADS=$(THREADS)
-
-# The gate-level change, in the copy, on release 1.3's routed database.
-eco: eco-synth $(FINAL)/$(TOP).def
-	$(MAKE) -C $(ECO_SOURCE) irq ECO_START=$(abspath $(FINAL)/$(TOP).odb) THREADS=$(THREADS)
-
-eco-gds: eco
-	$(ECO_MAKE) gds netlist
-
-eco-views: eco-gds
-	$(ECO_MAKE) views
-
-# The pins of release 1.2 stay shape for shape, and irq is the one new pin.
-eco-check-pins: eco-views
-	git show $(RELEASED_PINS):views/$(TOP).lef > $(ECO_VIEWS)/released_1.2.lef
-	python3 flow/pin_places.py --lef $(ECO_VIEWS)/released_1.2.lef --release 1.2 --check $(ECO_VIEWS)/$(TOP).lef \
-		--new irq
-
-# The project's own checks on the changed block, in the copy.
-eco-checks: eco-views
-	$(ECO_MAKE) check CHECK_STAGE=13_irq
-	$(ECO_MAKE) scan-sim four-state power-ratio bench30 clock-check equiv-final
-	$(MAKE) eco-check-pins
-
-# CI takes the lock, the changed design and its bench.
-eco-ci: eco-source
-	signoff run signoff/$(TOP)_irq.toml --only lock,design,bench --out $(ECO_DIR)/so_ci \
-		> $(LOGS)/signoff_eco_ci.log 2>&1 || (tail -40 $(LOGS)/signoff_eco_ci.log; false)
-	@grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(LOGS)/signoff_eco_ci.log
-
-eco-signoff: eco-views
-	signoff run signoff/$(TOP)_irq.toml $(SIGNOFF_FLAGS) --out $(ECO_OUT) > $(LOGS)/signoff_eco.log 2>&1; \
-		status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF)' $(LOGS)/signoff_eco.log; exit $$status
-	$(MAKE) eco-checks
-
-# IN THE COPY
-# The copy runs the change on the database that ECO_START names, then adds the hold cells that the change's
-# own ends need, fills and writes the final block.
-ECO_START ?=
-.PHONY: irq
-irq: $(LAYOUT)/13_irq.odb
-
-$(SUMS)/irq.sum: eco/irq.tcl $(COMMON) FORCE $(DIRECTORIES)
-	@test -n "$(ECO_START)" || (echo "irq is built in the ECO copy, with ECO_START"; false)
-	@$(call remember,$@,$(ECO_START) eco/irq.tcl $(COMMON))
-
-$(LAYOUT)/13_irq_routed.odb: $(SUMS)/irq.sum
-	$(call logged,ECO_START=$(ECO_START) $(call lay_out,eco/irq.tcl),irq)
-	@grep -E '^[0-9]+ (cells added|released nets)' $(LOGS)/irq.log
-
-$(SUMS)/irq_finish.sum: $(LAYOUT)/13_irq_routed.odb eco/irq_finish.tcl $(COMMON) FORCE
-	@$(call remember,$@,$(LAYOUT)/13_irq_routed.odb eco/irq_finish.tcl $(COMMON))
-
-$(LAYOUT)/13_irq.odb: $(SUMS)/irq_finish.sum
-	$(call logged,$(call lay_out,eco/irq_finish.tcl),irq_finish)
-	@cat $(REPORTS)/irq_ends.rpt
+	git show $(RELEASED_PINS):views/$(TOP).lef > $(VIEWS)/released_1.4.lef
+	python3 flow/pin_places.py --lef $(VIEWS)/released_1.4.lef --release 1.4 --check $(VIEWS)/$(TOP).lef

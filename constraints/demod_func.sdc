@@ -53,6 +53,10 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$pclk_outside -max 10.0 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
 
+# interrupt
+set_output_delay {*}$pclk_outside -max 10.0 [get_ports irq]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports irq]
+
 # scan chains
 # Chain 7 holds the pclk flip-flops and the others the clk ones. The chain ends stay wired in functional
 # operation, so they get half of their clock's period as in shift.

@@ -42,7 +42,7 @@ set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
 set pclk_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
 set_input_delay {*}$pclk_outside -max 20.0 $pclk_inputs
 set_input_delay {*}$pclk_outside -min 0.0 $pclk_inputs
-set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
+set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq scan_out[7]}]
 set_output_delay {*}$pclk_outside -max 20.0 $pclk_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $pclk_outputs
 

@@ -29,7 +29,7 @@ set south_end [expr {[edge {BANK0 yMax}] + $macro_halo}]
 set scan_end [expr {$south_end + 90}]                 ;# 18 scan pins
 pins_at {scan_*} left $south_end $scan_end
 pins_at {res_*} left [expr {$scan_end + 10}] [expr {[edge {BL yMin}] - $macro_halo}]
-pins_at {pclk presetn apb_*} left [expr {[edge {BL yMax}] + $macro_halo}] [expr {[edge {TT0 yMin}] - $macro_halo}]
+pins_at {pclk presetn apb_* irq} left [expr {[edge {BL yMax}] + $macro_halo}] [expr {[edge {TT0 yMin}] - $macro_halo}]
 
 # PLACES
 # The pins stand where release 1.2 put them in these regions, fixed, so that no later netlist moves them.

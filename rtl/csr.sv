@@ -49,7 +49,10 @@ module csr #(
   input  logic                  ev_overrun,
   input  logic [15:0]           ev_stale,
   input  logic [15:0]           ev_blocked,
-  input  logic                  ev_frame_done
+  input  logic                  ev_frame_done,
+
+  // INTERRUPT
+  output logic                  irq_pending     // any enabled status bit set
 );
 
   // REGISTERS
@@ -59,6 +62,8 @@ module csr #(
   logic                 hop_blocked;
   logic                 strobe_in_frame;
   logic                 sample_overrun;
+  logic                 frame_done;
+  logic [5:1]           irq_enable;
   logic [15:0]          drop_beats;
   logic [15:0]          drop_windows;
   logic [15:0]          stale;
@@ -72,6 +77,7 @@ module csr #(
   logic       frequency;        // 0x100 + 4b, b below BINS
   logic       baseline;         // 0x800 to 0xBFC
   logic       tone_table;       // 0x1000 to 0x1FFC
+  logic       interrupt;        // 0x020
   logic       memory;
   logic [2:0] general_index;
   logic [3:0] threshold_index;
@@ -84,6 +90,7 @@ module csr #(
   assign frequency       = req_addr[12:7] == 6'h02 && req_addr[6:2] < 5'(BINS);
   assign baseline        = req_addr[12:10] == 3'b010;
   assign tone_table      = req_addr[12];
+  assign interrupt       = req_addr[12:2] == 11'h008;
   assign memory          = baseline || tone_table;
   assign general_index   = req_addr[4:2];
   assign threshold_index = req_addr[5:2];
@@ -119,7 +126,7 @@ module csr #(
   logic frame_locked;
   logic refuse;
 
-  assign mapped       = general || threshold || schedule || frequency || memory;
+  assign mapped       = general || interrupt || threshold || schedule || frequency || memory;
   assign config_write = req_write && general && general_index == 3'd1;
   assign frame_locked = frame_active && (tone_table || (req_write && (config_write || schedule || frequency)));
 
@@ -138,6 +145,7 @@ module csr #(
   logic write_drops;
   logic write_stale;
   logic write_blocked;
+  logic write_irq_enable;
   logic write_threshold;
   logic write_schedule;
   logic write_frequency;
@@ -162,6 +170,7 @@ module csr #(
       write_drops     <= 1'b0;
       write_stale     <= 1'b0;
       write_blocked   <= 1'b0;
+      write_irq_enable <= 1'b0;
       write_threshold <= 1'b0;
       write_schedule  <= 1'b0;
       write_frequency <= 1'b0;
@@ -172,6 +181,7 @@ module csr #(
       write_drops     <= register_write && general && general_index == 3'd3;
       write_stale     <= register_write && general && general_index == 3'd4;
       write_blocked   <= register_write && general && general_index == 3'd5;
+      write_irq_enable <= register_write && interrupt;
       write_threshold <= register_write && threshold;
       write_schedule  <= register_write && schedule;
       write_frequency <= register_write && frequency;
@@ -184,6 +194,14 @@ module csr #(
       ctrl_enable <= 1'b0;
     end else if (write_ctrl) begin
       ctrl_enable <= req_wdata[0];
+    end
+  end
+
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else if (write_irq_enable) begin
+      irq_enable <= req_wdata[5:1];
     end
   end
 
@@ -367,19 +385,48 @@ module csr #(
 
   // STATUS
   // An event in the clearing cycle leaves its bit set.
+  logic [5:1] status_next;
+  logic [5:1] irq_enable_next;
+
+  assign status_next[1] = (overflow && !(write_status && req_wdata[1])) || ev_overflow;
+  assign status_next[2] = (hop_blocked && !(write_status && req_wdata[2])) || ev_blocked != '0;
+  assign status_next[3] = (strobe_in_frame && !(write_status && req_wdata[3])) || ev_strobe_in_frame;
+  assign status_next[4] = (sample_overrun && !(write_status && req_wdata[4])) || ev_overrun;
+  assign status_next[5] = (frame_done && !(write_status && req_wdata[5])) || ev_frame_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow        <= 1'b0;
       hop_blocked     <= 1'b0;
       strobe_in_frame <= 1'b0;
       sample_overrun  <= 1'b0;
+      frame_done      <= 1'b0;
     end else begin
-      overflow        <= (overflow && !(write_status && req_wdata[1])) || ev_overflow;
-      hop_blocked     <= (hop_blocked && !(write_status && req_wdata[2])) || ev_blocked != '0;
-      strobe_in_frame <= (strobe_in_frame && !(write_status && req_wdata[3])) || ev_strobe_in_frame;
-      sample_overrun  <= (sample_overrun && !(write_status && req_wdata[4])) || ev_overrun;
+      overflow        <= status_next[1];
+      hop_blocked     <= status_next[2];
+      strobe_in_frame <= status_next[3];
+      sample_overrun  <= status_next[4];
+      frame_done      <= status_next[5];
     end
   end
+
+  // INTERRUPT
+  // The pending flag takes the status bits and enables as they are written, so that it changes on the
+  // same edge as they do. The root gate passes that edge for every event and write.
+  assign irq_enable_next = write_irq_enable ? req_wdata[5:1] : irq_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_pending <= 1'b0;
+    end else begin
+      irq_pending <= (status_next & irq_enable_next) != '0;
+    end
+  end
+
+  irq_pending_follows_status: assert property (
+    @(posedge clk) disable iff (!rst_n || test_mode)
+    irq_pending == (({frame_done, sample_overrun, strobe_in_frame, hop_blocked, overflow} & irq_enable) != '0)
+  );
 
   logic stale_clk;
   logic blocked_clk;
@@ -479,13 +526,16 @@ module csr #(
       case (general_index)
         3'd0: read_data[0] = ctrl_enable;
         3'd1: read_data = {13'd0, cfg_slots, 4'd0, cfg_shift, cfg_windows, 1'b0, cfg_blocks};
-        3'd2: read_data[4:0] = {sample_overrun, strobe_in_frame, hop_blocked, overflow, frame_active};
+        3'd2: read_data[5:0] = {frame_done, sample_overrun, strobe_in_frame, hop_blocked, overflow, frame_active};
         3'd3: read_data = {drop_windows, drop_beats};
         3'd4: read_data[15:0] = stale;
         3'd5: read_data[15:0] = blocked;
         3'd6: read_data[15:0] = frames;
         default: read_data[4:0] = 5'(BINS);
       endcase
+    end
+    if (interrupt) begin
+      read_data[5:1] = irq_enable;
     end
     if (threshold) begin
       read_data = thresh[threshold_index];

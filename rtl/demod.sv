@@ -34,6 +34,9 @@ module demod #(
   output logic        apb_pready,
   output logic        apb_pslverr,
 
+  // INTERRUPT
+  output logic        irq,
+
   // SCAN
   input  logic        scan_en,
   input  logic        scan_mode,
@@ -199,6 +202,7 @@ module demod #(
   logic [15:0]          ev_stale;
   logic [15:0]          ev_blocked;
   logic                 hop_done;
+  logic                 irq_pending;
 
   // A frame counts as running from the cycle after its strobe reaches the pins.
   assign frame_locked = frame_active || strobe_pending;
@@ -243,7 +247,16 @@ module demod #(
     .ev_overrun         (ev_overrun),
     .ev_stale           (ev_stale),
     .ev_blocked         (ev_blocked),
-    .ev_frame_done      (hop_done)
+    .ev_frame_done      (hop_done),
+    .irq_pending        (irq_pending)
+  );
+
+  // INTERRUPT
+  sync_2ff u_irq_sync (
+    .clk   (pclk),
+    .rst_n (presetn_sync),
+    .d     (irq_pending),
+    .q     (irq)
   );
 
   // SAMPLE INPUT

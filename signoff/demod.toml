@@ -10,11 +10,11 @@ design = "design.json"
 figure = "bench_max_vector_cycles"
 max = 144
 
-# Release 1.3 recovers area and power on release 1.2's RTL: the workload's power may not rise above
-# release 1.2's, and the port registers keep 0.1 ns of the sign-off's 0.5 ns for the top level.
+# The workload's power holds release 1.4's bar, spare cells included, and the port registers keep 0.1 ns of
+# the sign-off's 0.5 ns for the top level.
 [[goal]]
 figure = "power_mw"
-max = 11.766
+max = 11.80
 
 [[goal]]
 figure = "port_skew_ns"
@@ -52,6 +52,12 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# The interrupt leaves like an APB output, a register on pclk with 10 ns of the period for the top.
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -88,6 +94,11 @@ reason = "the synchronized clk reset clears the pclk synchronizer that tells the
 scheme = "synchroniser"
 from = ["u_apb_slave.req", "u_apb_cdc.ack", "u_apb_cdc.clk_ready"]
 reason = "four-phase request and acknowledge, and the clk domain's reset state, each through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.irq_pending"]
+reason = "the interrupt flag crosses into pclk through two flops"
 
 [[crossing]]
 scheme = "qualified"
@@ -141,8 +152,14 @@ says = "TT0 clock arrives"
 needs = ["build/flow/final/demod.odb", "build/flow/layout/eco_slow.spef", "build/flow/layout/eco_fast.spef"]
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models are release 1.4's, written from the block with the interrupt
-# ECO and held by its own configuration. Release 1.3's are those of its tag.
+# The committed abstract and timing models are those of this block.
+[[rebuilt]]
+committed = "views/demod.lef"
+built = "build/views/demod.lef"
+
+[[rebuilt]]
+committed = "views/demod_*.lib"
+built = "build/views/demod_*.lib"
 
 # A pin of the built abstract is moved off its place in the routed DEF. The views check reads only built
 # files, so it runs on the damaged copy as it stands.

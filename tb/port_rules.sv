@@ -19,6 +19,8 @@ module port_rules (
   input  logic [31:0] apb_prdata,
   input  logic        apb_pready,
   input  logic        apb_pslverr,
+  input  logic        irq,
+  input  logic        irq_enabled,      // IRQ_ENABLE as last written is not 0, or a write to it is on the bus
 
   input  logic [7:0]  scan_out,
 
@@ -32,6 +34,7 @@ module port_rules (
   logic        held = 1'b0;
   logic [63:0] held_data = '0;
   logic        held_last = 1'b0;
+  logic        irq_before = 1'b0;
 
   initial violations = 0;
 
@@ -69,16 +72,24 @@ module port_rules (
   // PCLK DOMAIN
   always @(posedge pclk) begin
     if (armed) begin
-      if ($isunknown({apb_prdata, apb_pready, apb_pslverr}))
-        violation("unknown value on an APB output");
+      if ($isunknown({apb_prdata, apb_pready, apb_pslverr, irq}))
+        violation("unknown value on an APB output or irq");
 
       if (!presetn && apb_pready)
         violation("apb_pready during presetn");
+
+      if (!presetn && irq)
+        violation("irq during presetn");
+
+      if (irq && !irq_before && !irq_enabled)
+        violation("irq rose while IRQ_ENABLE is 0");
 
       if (!(apb_psel && apb_penable && apb_pready) && (apb_prdata != 32'd0 || apb_pslverr))
         violation($sformatf("apb_prdata %h apb_pslverr %b outside a transfer's last cycle",
                             apb_prdata, apb_pslverr));
     end
+
+    irq_before = irq;
   end
 
 endmodule

@@ -31,6 +31,7 @@ module four_state_tb;
   logic [31:0] apb_prdata;
   logic        apb_pready;
   logic        apb_pslverr;
+  logic        irq;
   logic        hop_valid;
   logic [3:0]  hop_tone;
   logic [9:0]  hop_freq;
@@ -74,6 +75,7 @@ module four_state_tb;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
+    .irq         (irq),
     .scan_en     (1'b0),
     .scan_mode   (1'b0),
     .scan_in     (8'h0),
@@ -94,9 +96,9 @@ module four_state_tb;
                      hop_valid, res_tvalid, res_tlast, scan_out));
 
   always @(negedge pclk)
-    if (armed && $isunknown({apb_pready, apb_pslverr, scan_out[7]}))
-      fail($sformatf("unknown output: apb_pready %b apb_pslverr %b scan_out[7] %b",
-                     apb_pready, apb_pslverr, scan_out[7]));
+    if (armed && $isunknown({apb_pready, apb_pslverr, irq, scan_out[7]}))
+      fail($sformatf("unknown output: apb_pready %b apb_pslverr %b irq %b scan_out[7] %b",
+                     apb_pready, apb_pslverr, irq, scan_out[7]));
 
   // During its domain's reset an output must also be low.
   always @(negedge clk)
@@ -104,8 +106,8 @@ module four_state_tb;
       fail("hop_valid or res_tvalid is not low in reset");
 
   always @(negedge pclk)
-    if (armed && !presetn && apb_pready !== 1'b0)
-      fail("apb_pready is not low in reset");
+    if (armed && !presetn && (apb_pready !== 1'b0 || irq !== 1'b0))
+      fail("apb_pready or irq is not low in reset");
 
   // REGISTER READS
   task automatic check_read(input logic [12:0] address, input logic [31:0] expected);
