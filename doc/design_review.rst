@@ -7,7 +7,8 @@ the cases R1 to R4, a review of the later change to the swap order the cases R5
 to R8, and a review of the swap of single bins (release 1.2) the cases R9 to
 R17, a review of the clock plan (release 1.3) the cases R18 to R20, a review of
 the clock plan's release values the cases R21 to R28, and a review of the
-interrupt ECO (release 1.4) the cases from R29. Each row gives the failing
+interrupt ECO (release 1.4) the cases R29 to R38, and a review of the spare
+cells (release 2.0) the cases from R39. Each row gives the failing
 case, its severity, the fix that the plan and the specification took, and the
 test or run that covers it. The bench runs are named as in ``design.json``.
 
@@ -405,6 +406,84 @@ test or run that covers it. The bench runs are named as in ``design.json``.
      - minor (interface text)
      - Moved back under the register map.
      - by reading
+   * - R39
+     - The interrupt redone in metal only: ``irq`` cannot leave the block,
+       since a metal-only change cannot add a pin, and no spare port is
+       reserved.
+     - serious
+     - None in the layout: this base keeps release 1.4's 229 pins. The plan
+       now says that a new port needs a new base and that such a change ends
+       at ``STATUS`` and ``IRQ_ENABLE``.
+     - by reading
+   * - R40
+     - A spare flip-flop stitched into a chain as the plan said, with its
+       ``SCE`` still tied low, loads ``D`` during shift and breaks the chain;
+       with the gate's ``SCE`` tied low it is not clocked in shift at all.
+     - serious
+     - The plan's steps now move the flop's ``SCE`` to ``scan_en`` and the
+       gate's ``SCE`` to ``scan_mode``, with ``SCD`` and ``Q`` in the chain.
+     - by reading (no metal change is made in this release)
+   * - R41
+     - The ``csr0`` and ``csr1`` gates sat below the root gate, so a register
+       written while no frame runs, such as a ``FRAME_DONE`` clear, could
+       miss its edge.
+     - serious if true
+     - The root gate opens for every APB transfer, so the engine clock does
+       run for writes, but the right leaf is the transfer gate's. The plan
+       now moves a used gate's ``CLK`` to the leaf that the new registers
+       need; the gates now park on the nearest register leaf.
+     - by reading; the floorplan check holds each gate on its clock's tree
+   * - R42
+     - A fix on the accumulate path takes a wire of up to twice the reach,
+       0.7 to 1.3 ns at the slow corner, against about 0.5 ns of slack.
+     - minor
+     - The plan states the cost of the reach and that such a fix is not
+       possible in metal only.
+     - by reading
+   * - R43
+     - "Measured along the axes" could mean each axis alone, and a grid of
+       15 um leaves points between grid points up to 15 um farther.
+     - minor
+     - The plan says the sum of the distances in x and y, measured at the
+       grid points, and what lies between them.
+     - floorplan check (spare cells, reach at the grid points)
+   * - R44
+     - The cluster table gave 11 tie-low cells where 77 low pins need 10, and
+       the text 43 cells.
+     - minor
+     - Table corrected to 10 (43 cells, 627.8 um²).
+     - floorplan check (tie cells by pin count)
+   * - R45
+     - "81 gates" at the register interface counted the three buffers.
+     - minor
+     - 78 gates and three strong buffers.
+     - by reading
+   * - R46
+     - Only ``flop_0``'s reset was rewired, so the other spare flops used by a
+       fix would leave reset unknown against the register map's 0.
+     - minor
+     - Every flip-flop used takes its domain's reset.
+     - by reading
+   * - R47
+     - The tie rule said every input, but the clock pins and the gate's
+       enable are not tied, and the check cannot hold a layout after a fix.
+     - minor
+     - The rule names the untied pins, and the check is for the base layout.
+     - floorplan check
+   * - R48
+     - The ``apb`` gate's idle figure left out the clock pin's own switching,
+       and the engine clusters' leakage was called nothing.
+     - minor
+     - The figures come from the release run's power (run record 20) and the
+       leakage at the slow corner is stated.
+     - ``make power-ratio`` and the sign-off's power at the workload
+   * - R49
+     - A compare against a new field needs its register bits, and a cluster
+       has four flip-flops.
+     - minor
+     - The plan states the limit.
+     - by reading
+
 
 The swap in order of readiness was reviewed from the plan and interface
 document alone. The review also found sound the pair readiness, the stall
@@ -458,3 +537,15 @@ clock stopped and cleared by a transfer inside the gate's window; the chain
 insertion; that no new flop needs an edge that the root gate does not pass;
 and the cell estimate's arithmetic. It did not check the synchronizer's idle
 power figure or whether the flag's 1 mm wire needs repeaters.
+
+The spare cells were reviewed from the hand-off sheet, the plan's Spare cells
+section and the interface's register map alone, by working four changes
+through them in the metal layers only: release 1.4's interrupt, a one-gate fix
+in a lane's accumulate, a changed compare in the hop monitor's threshold test
+and a new ``pclk`` flip-flop in the APB slave. That gave R39 to R49. The
+reviewer timed small netlists of the kit's cells for the gate's added clock
+delay and the flop holding the gate, and recomputed the tie counts, leakage and
+box fill. The review found the interrupt's flip-flops and gates within the
+register interface's clusters, a ``>=`` in place of ``>`` possible with one
+spare inverter and swapped operand pins, and the ``pclk`` flip-flop's timing
+sound.

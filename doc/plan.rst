@@ -629,25 +629,22 @@ belongs to the top level. Signals use Metal1 to Metal5. The sheet allows 2% of
 static drop on each rail; the block and the top share it, so the block keeps
 to 1%.
 
-Interrupt ECO
--------------
+Interrupt
+---------
 
-Release 1.4 adds an interrupt to release 1.3's routed block as a functional
-ECO. The firmware can then sleep between frames instead of polling ``STATUS``,
-and every poll it saves keeps the root gate closed. Release 1.3's RTL,
-constraints and layout scripts stay as they are. The RTL, testbench and
-constraint changes form one patch, and a script adds the logic to a copy of the
-routed database. No released cell moves.
+Release 1.4 added an interrupt to release 1.3's routed block as a functional
+ECO, so that the firmware can sleep between frames instead of polling
+``STATUS``, and every poll it saves keeps the root gate closed. From release
+2.0 the interrupt is part of the RTL and is synthesized and laid out with the
+rest of the block. The function is release 1.4's exactly.
 
 Logic
 ~~~~~
 
-The ``clk`` side adds the status bit ``FRAME_DONE``, the register
+The ``clk`` side has the status bit ``FRAME_DONE``, the register
 ``IRQ_ENABLE`` at 0x020 and a pending flag. The flag is registered from the
 next state of the five status bits and of the enables, so it changes on the
-same edge as they do and always equals the OR of the enabled bits. Status bits
-1 to 4 are plain flops on the engine clock with no gate of their own, so their
-D pins carry their next state, and the ECO reads those nets. The flag
+same edge as they do and always equals the OR of the enabled bits. The flag
 crosses into ``pclk`` through a ``sync_2ff`` wrapper, whose second flop drives
 ``irq`` through a port buffer, as the APB outputs are driven.
 
@@ -684,17 +681,12 @@ occur while a frame runs, and writes while a transfer holds the gate open. The
 flag is clocked with the status bits, so it never waits for an edge that the
 gate may not pass. The eight ``clk`` flops are gated and cost nothing in idle.
 The two synchronizer flops must follow the flag without any transfer, so they
-are on the free-running ``pclk`` tree. Their clock pins are the change's idle
-cost, about 1 uW at 48 MHz against the idle target of 0.30 mW and release
-1.3's 0.187 mW.
+are on the free-running ``pclk`` tree. Their clock pins cost about 1 uW at
+48 MHz in idle.
 
-The read and refusal logic of release 1.3 is not rebuilt. For 0x020 the
-released logic refuses the transfer and returns 0, and for 0x008 it returns 0
-in bit 5. The ECO therefore adds the new read terms in front of the D pins of
-``rsp_rdata[5:1]`` with one gate each, and masks ``rsp_error`` for 0x020. A
-memory access ending in the same cycle still takes the response, as in the
-released logic. The address decode reads ``csr_req_addr[12:2]``, and the write
-strobe is ``req_valid`` and ``req_write`` at 0x020, which no refusal can stop.
+For 0x020 a read returns ``IRQ_ENABLE`` and a write loads it, and a read of
+0x008 returns ``FRAME_DONE`` in bit 5. The write strobe is ``req_valid`` and
+``req_write`` at 0x020, which no refusal can stop.
 
 Crossing and timing
 ~~~~~~~~~~~~~~~~~~~
@@ -703,40 +695,236 @@ The flag is a flop output and the only foreign signal into the synchronizer,
 so the crossing is a plain two-flop synchronizer. The existing bound of one
 ``clk`` period from ``clk`` to ``pclk`` covers the wire from the flag to the
 first flop. ``irq`` gets the APB outputs' budget, 10 ns of the 20.8 ns
-``pclk`` period for the top. The interface document gives the edges.
+``pclk`` period for the top. The interface document gives the edges. The
+synchronizer sits beside the APB pins, and ``irq`` leaves on the west edge at
+y = 802.62 um, inside the APB pins' region, where release 1.4 put it.
 
-Size and place
-~~~~~~~~~~~~~~
+Spare cells
+-----------
 
-We estimate 80 cells: the 10 scan flip-flops, about 35 gates (address decode 7,
-transfer and memory qualifiers 6, enables 5, ``FRAME_DONE`` 2, flag 4, read and
-response 10, the port buffer of ``irq``), one tap cell for each of about 31
-released nets that the new gates read, and a few delay cells where a new scan
-or functional path misses the hold margin. A tap is a buffer beside the
-released net's driver, so the released paths keep their loads. Where the net
-already drives eight pins, the tap stands behind a buffer or inverter that the
-net drives, and is an inverter itself behind an inverter. Reading the lane
-acknowledges and the address bits straight slowed the read path into
-``rsp_rdata`` by up to 0.6 ns in the first trial.
+Release 2.0 is a base layout for later fixes, and the next one is expected to
+be made in the metal layers alone. Clusters of spare cells are therefore
+placed through the block, beside the units that a fix is most likely to touch
+and wherever else logic can stand. A metal-only change disconnects a spare
+cell's pins from their tie cells and wires them into the logic, with no change
+to the base layers.
 
-The ``csr`` registers that the logic reads lie between x = 640 and 1,160 um and
-y = 700 and 960 um, and the new gates and ``clk`` flops are placed in free
-sites among them, each at the mean place of the cells it connects. The response
-gates stand beside the released gates whose outputs they take in, so that the
-released read path keeps a short wire and passes one gate more. The
-synchronizer stands beside the APB pins, next to the ``pclk`` flops of the APB
-crossing (x about 190 um), and ``irq`` leaves on the west edge at y = 802.62
-um, two tracks from ``apb_pslverr`` and ``presetn``, inside the APB pins'
-region. The flag's wire to the synchronizer is about 1 mm long.
+Make-up
+~~~~~~~
 
-The new flops join the nearest leaf of their own clock's tree, reset tree and
-scan enable tree that has room under the library's fanout limit of 8. A leaf is
-a net whose loads are all flops, so that no new flop hangs on a net that feeds
-a clock gate, higher in the tree. A tree is
-found from a released register of the same clock and reset: the status bits for
-the engine clock, the write strobes for the transfer gate, and the APB
-acknowledge synchronizer for the free-running ``pclk`` and its synchronized
-reset, so the new synchronizer never lands behind the APB request gate. Each one
-goes into a scan chain ahead of the nearest released scan flop of its clock, so
-chain 7 keeps the ``pclk`` flops and no chain ends on a synchronizer's first
-stage.
+Each cluster holds the same cells, from the kit's library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 4
+     - scan flip-flop with reset; ``flop_0`` holds the gate closed
+   * - ``gate``
+     - ``sg13g2_slgcp_1``
+     - 1
+     - clock gate with test enable, clocks the cluster's flip-flops
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 4
+     - inverters, or two buffers as inverter pairs
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4 each
+     - two-input gates
+   * - ``nand3``, ``nor3``
+     - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 2 each
+     - three-input gates
+   * - ``aoi21``, ``oai21``, ``aoi22``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 2 each
+     - and-or and or-and gates, for a changed enable or select
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 2
+     - a changed select or a register with a hold path
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 2
+     - a changed compare or parity
+   * - ``buf``
+     - ``sg13g2_buf_8``
+     - 1
+     - strong buffer for a long new wire or a port
+   * - ``tielow``, ``tiehigh``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 10, 1
+     - tie cells, at most eight pins each
+
+A cluster has 43 cells and 627.8 um² of area, 26 logic gates and one strong
+buffer among them. Its leakage is about 7.6 nW at the typical corner and
+31 nW at the slow corner (1.08 V, 125 °C) from the library's figures.
+
+Ties, clocks and names
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare cell but the clock pins and the gate's enable is wired
+to a tie cell of its own cluster, with at most eight pins on one tie cell, the
+kit's fanout limit. That is 77 pins low and 3 high a cluster: the resets of
+``flop_1`` to ``flop_3`` are tied high and all other inputs low, so that a
+metal change can take any pin by rewiring one via and wire. Outputs are open,
+except two that keep the cluster's clock closed.
+
+A flip-flop needs a clock for the timing checks: with its clock pin tied, the
+timer counts it as an unclocked register and the constraints check fails. The
+cluster's clock gate therefore has its ``CLK`` pin on a leaf of the clock
+tree, and its ``GCLK`` drives the four flip-flops' clock pins. The gates are
+taken off the clock before the tree is built, since 104 flip-flops scattered
+over the core gave the engine tree one more level and the registers 0.18 ns
+more latency in a trial. Each gate is then hung on the nearest leaf of its
+clock's tree, through the group gates, whose loads are registers only and
+number fewer than eight. Its enable cannot be tied
+either, since the timer then reads the gated clock as a constant and the
+flip-flops as unclocked again. ``flop_0`` has its reset tied low, so its
+output is 0 for good, and drives the gate's ``GATE`` pin. The gate stays
+closed, the flip-flops never toggle, and the timer still sees a gated clock.
+The gate's test enable is tied low, so the spare flip-flops are not clocked
+in scan mode either.
+
+The cluster by the APB pins (``apb``) has its gate on the ``pclk`` tree, so
+that a fix in the APB slave finds ``pclk`` flip-flops. The other gates are on
+the engine clock, most of them behind a group gate. A gate's clock pin toggles
+only when its leaf does, about 3 uW at full rate, and the run record gives
+what the spares cost in the workload and in idle. Their leakage is below
+1 uW at the slow corner for all clusters.
+
+The spare flip-flops are not on the scan chains. Their scan input and enable
+are tied low and the scan checks count them apart.
+
+To use spare flip-flops, a fix makes these changes, all in the metal layers:
+
+* the gate's ``CLK`` moves to a leaf of the clock and group gate that the new
+  registers need (the transfer gate for register writes, for example), where
+  that leaf has fewer than eight loads;
+* the gate's ``GATE`` moves from ``flop_0`` to the fix's own enable or to a
+  tie-high cell, and its ``SCE`` to ``scan_mode``, as every clock gate's test
+  enable is wired;
+* each flip-flop used, ``flop_0`` among them, takes the reset of its clock
+  domain on ``RESET_B``;
+* each flip-flop used goes into a chain of its clock: ``SCE`` to ``scan_en``,
+  ``SCD`` from a chain flop's ``Q`` and its ``Q`` to that flop's former
+  successor's ``SCD``, so that the chain stays whole.
+
+The flip-flops are then clocked one gate delay after the leaf, about 0.24 ns
+at the slow corner and 0.12 ns at the fast one. A flip-flop can instead be
+moved to a nearby leaf of its own where that leaf has room.
+
+Cells are named ``spare_CLUSTER_KIND_N``, for example ``spare_csr0_nand2_3``,
+and their nets ``spare_CLUSTER_low_N``, ``spare_CLUSTER_high_0``,
+``spare_CLUSTER_clock`` and ``spare_CLUSTER_hold``, so that an ECO finds a
+cluster and its free cells by name. The cells are marked don't-touch, so that
+no repair resizes, moves or removes them, and are fixed once legalized. Fill
+takes only empty sites, so it never replaces them.
+
+Places
+~~~~~~
+
+The clusters follow the data flow. A unit's cluster stands at the unit's
+register nearest the mean place of its registers after global placement, or,
+for a unit with two, of each half of its registers split across the unit's
+longer side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Unit (registers)
+     - Clusters
+     - Gate clock
+   * - ``apb``
+     - APB slave and crossing (``u_apb_slave``, ``u_apb_cdc``), beside the
+       APB pins
+     - 1
+     - ``pclk``
+   * - ``csr0``, ``csr1``
+     - register interface (``u_csr``)
+     - 2
+     - engine clock
+   * - ``lane0`` to ``lane3``
+     - each multiply lane, under its tone table
+     - 4
+     - engine clock
+   * - ``regfile0``, ``regfile1``
+     - accumulator register file
+     - 2
+     - engine clock
+   * - ``close``
+     - window close
+     - 1
+     - engine clock
+   * - ``hop``
+     - hop monitor
+     - 1
+     - engine clock
+   * - ``sample``
+     - sample input and sample buffer
+     - 1
+     - engine clock
+   * - ``engine``
+     - engine and bank control
+     - 1
+     - engine clock
+   * - ``result``
+     - result FIFO and stream
+     - 1
+     - engine clock
+
+Clusters ``fill0`` and on are then added until every point of the
+standard-cell rows lies within 375 um of a cluster's centre, as the sum of the
+distances in x and y. The distance is measured at the points of a grid on the
+rows, 15 um apart, so a point between them can lie up to 15 um farther. The
+flow aims at 365 um at global placement, and the next cluster covers the
+farthest point left, at the place within reach of it that covers most of the
+points left. A cluster takes a box
+of rows 48 um wide, four rows high, at the free place nearest its anchor that
+no macro, halo or hard blockage touches. A cluster inside a lane's placement
+region joins the region's group, so that legalization keeps it there.
+
+With the trial placement of release 2.0 this gives 14 unit clusters and 13
+more, 27 in all, with 1,161 cells and 16,950 um², 1.8% of the cell area. The
+farthest row point is 365 um from a cluster on the placed block. The limit is
+2% of the cell area.
+
+Against release 1.4's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's interrupt took 10 flip-flops beside the register interface
+(eight on the engine clock, two ``pclk`` synchronizer stages), about 35
+gates, one port buffer and 30 taps on released nets. The clusters ``csr0`` and
+``csr1`` hold eight engine-clock flip-flops and ``apb`` four ``pclk`` ones,
+with 78 gates of the kinds above and three strong buffers. All eight engine
+flip-flops are free once both gates' enables are rewired. The taps served to
+keep the released paths' loads. A metal-only fix reads released nets
+directly, or through a spare inverter pair where a path lacks the slack.
+
+A metal-only change cannot add a port, since the pins, the abstract and the
+top's wiring are fixed with the base. The interrupt, redone that way, would
+end at ``STATUS`` and ``IRQ_ENABLE``, and a new output needs a new base. We
+reserve no spare ports, because this base keeps release 1.4's 229 pins.
+
+A fix costs its wire to the cluster and back, up to twice the reach: about
+0.7 ns for 375 um each way at the slow corner, more with coupling. A fix on a
+path with less slack than that, such as the accumulate (about 0.5 ns at the
+slow corner), is not possible in metal only, unless the path gives up logic
+of its own. A compare against a new field is limited by the flip-flops: a
+cluster has four, so a field of more than about eight bits needs a new
+base.
+
+The floorplan check holds the clusters of the base layout to this section:
+each unit's cluster present, every cluster with the table's kinds and counts,
+fixed and kept from repair, every tied input on a tie cell of its cluster with
+at most eight pins, every output open but the two above, the gate held by
+``flop_0``, on its clock's tree and clocking its four flip-flops only, each
+unit's cluster within 48 um of one of the unit's registers, the 375 um reach
+over the grid points, and the area within 2%.
