@@ -98,8 +98,15 @@ $(SUMS)/scan_stitch.sum: $(LAYOUT)/6_global.odb flow/scan_stitch.tcl $(COMMON) F
 $(LAYOUT)/7_stitch.odb: $(SUMS)/scan_stitch.sum
 	$(call logged,$(call lay_out,flow/scan_stitch.tcl),scan_stitch)
 
-$(SUMS)/detail_place.sum: $(LAYOUT)/7_stitch.odb flow/detail_place.tcl $(COMMON) FORCE
-	@$(call remember,$@,$(LAYOUT)/7_stitch.odb flow/detail_place.tcl $(COMMON))
+$(SUMS)/spares.sum: $(LAYOUT)/7_stitch.odb flow/spares.tcl $(COMMON) FORCE
+	@$(call remember,$@,$(LAYOUT)/7_stitch.odb flow/spares.tcl $(COMMON))
+
+$(LAYOUT)/7_spares.odb: $(SUMS)/spares.sum
+	$(call logged,$(call lay_out,flow/spares.tcl),spares)
+	@tail -1 $(REPORTS)/spares.rpt
+
+$(SUMS)/detail_place.sum: $(LAYOUT)/7_spares.odb flow/detail_place.tcl $(COMMON) FORCE
+	@$(call remember,$@,$(LAYOUT)/7_spares.odb flow/detail_place.tcl $(COMMON))
 
 $(LAYOUT)/8_placed.odb: $(SUMS)/detail_place.sum
 	$(call logged,$(call lay_out,flow/detail_place.tcl),detail_place)

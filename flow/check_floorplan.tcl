@@ -270,12 +270,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     incr stitched [llength $members]
 }
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $scan_flops $master]} {
         lappend faults "[$inst getName] is a plain flop"
     }
-    if {$master in $scan_masters} {
+    if {$master in $scan_masters && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {$master in $scan_masters} {
         incr flops
         if {[[$inst findITerm SCE] getNet] eq "NULL"} {
             lappend faults "[$inst getName] has no scan enable"
@@ -285,7 +288,226 @@ foreach inst [$block getInsts] {
 if {$stitched != $flops} {
     lappend faults "$stitched of $flops scan flops are on a chain"
 }
+puts "scan flops: $stitched on the chains, $spare_flops spare flops off them"
 verdict "scan chains" $faults
+
+# SPARE CELLS
+# Every cluster of the plan is there with the plan's kinds and counts, fixed, kept from repair, every input
+# on a tie cell of its cluster within the fanout limit, every output open but the gate's, which clocks the
+# cluster's flip-flops only, and the first flip-flop's, held in reset, which holds the gate closed. The gate
+# is on its clock's tree. A unit's cluster lies among the unit's registers,
+# and no logic cell lies farther than the reach from a cluster.
+set faults {}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(.+)_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> cluster kind index]} {
+        dict lappend clusters $cluster [list $kind $inst]
+    }
+}
+set unit_patterns [dict create]
+set unit_clocks [dict create]
+foreach {unit patterns count clock} $spare_units {
+    set names {}
+    for {set part 0} {$part < $count} {incr part} {
+        lappend names [expr {$count == 1 ? $unit : "$unit$part"}]
+    }
+    foreach name $names {
+        dict set unit_patterns $name $patterns
+        dict set unit_clocks $name $clock
+        if {![dict exists $clusters $name]} {
+            lappend faults "no spare cluster $name"
+        }
+    }
+}
+set engine_net [[[sta::sta_to_db_inst [get_cells u_root_gate.u_cell]] findITerm GCLK] getNet]
+# the clock port or the root gate above a net, through buffers and group gates
+proc clock_root {net} {
+    while 1 {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst getName] eq $::root_gate_name} {
+            return [$inst getName]
+        } elseif {$master in $::clock_buffers} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match *gcp* $master] && ![string match spare_* [$inst getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return [$inst getName]
+        }
+    }
+}
+set root_gate_name [[sta::sta_to_db_inst [get_cells u_root_gate.u_cell]] getName]
+set spare_area 0.0
+set spare_cells 0
+set centres {}
+dict for {name members} $clusters {
+    set clock [expr {[dict exists $unit_clocks $name] ? [dict get $unit_clocks $name] : "clk"}]
+    if {![dict exists $unit_clocks $name] && ![regexp {^fill[0-9]+$} $name]} {
+        lappend faults "spare cluster $name is not in the plan"
+    }
+    set counts [dict create]
+    set xs {}
+    set ys {}
+    set gate ""
+    set flops {}
+    foreach member $members {
+        lassign $member kind inst
+        dict incr counts $kind
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        incr spare_cells
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            lappend faults "[$inst getName] is not fixed"
+        }
+        if {![$inst isDoNotTouch]} {
+            lappend faults "[$inst getName] is not kept from repair"
+        }
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+        if {$kind eq "gate"} { set gate $inst }
+        if {$kind eq "flop"} { lappend flops $inst }
+    }
+    foreach {kind master_name count} $spare_cluster {
+        set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        if {$found != $count} {
+            lappend faults "spare cluster $name has $found $kind, the plan $count"
+        }
+        foreach member $members {
+            lassign $member member_kind inst
+            if {$member_kind eq $kind && [[$inst getMaster] getName] ne $master_name} {
+                lappend faults "[$inst getName] is a [[$inst getMaster] getName], the plan a $master_name"
+            }
+        }
+    }
+    # ties, outputs and clocks
+    set low_pins 0
+    set high_pins 0
+    foreach member $members {
+        lassign $member kind inst
+        if {[string match tie* $kind]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$kind eq "gate" || $kind eq "flop" && [$inst getName] eq "spare_${name}_flop_0"} continue
+                if {$net ne "NULL"} {
+                    lappend faults "[$inst getName]/$pin drives [$net getName]"
+                }
+                continue
+            }
+            if {$pin eq "CLK" || $kind eq "gate" && $pin eq "GATE"} continue
+            set level [expr {$pin eq "RESET_B" && [$inst getName] ne "spare_${name}_flop_0" ? "high" : "low"}]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match "spare_${name}_tie${level}_*" [[$driver getInst] getName]]} {
+                lappend faults "[$inst getName]/$pin is not tied $level by its cluster"
+            }
+            incr ${level}_pins
+        }
+    }
+    foreach member $members {
+        lassign $member kind inst
+        if {![string match tie* $kind]} continue
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+            }
+        }
+        if {$loads > $spare_tie_fanout} {
+            lappend faults "[$inst getName] drives $loads pins, more than $spare_tie_fanout"
+        }
+    }
+    foreach level {low high} {
+        set ties [expr {[dict exists $counts tie$level] ? [dict get $counts tie$level] : 0}]
+        set pins [set ${level}_pins]
+        if {$ties != int(ceil($pins / double($spare_tie_fanout)))} {
+            lappend faults "spare cluster $name has $ties $level tie cells for $pins pins"
+        }
+    }
+    if {$gate ne ""} {
+        set gated [[$gate findITerm GCLK] getNet]
+        set loads {}
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
+        }
+        if {[lsort $loads] ne [lsort [lmap flop $flops {$flop getName}]]} {
+            lappend faults "spare_${name}_gate clocks [llength $loads] pins, not its cluster's [llength $flops] flip-flops"
+        }
+        set enable [[$gate findITerm GATE] getNet]
+        set driver [expr {$enable eq "NULL" ? "NULL" : [$enable getFirstOutput]}]
+        if {$driver eq "NULL" || [[$driver getInst] getName] ne "spare_${name}_flop_0" ||
+            [llength [$enable getITerms]] != 2} {
+            lappend faults "spare_${name}_gate is not held by spare_${name}_flop_0 alone"
+        }
+        set root [clock_root [[$gate findITerm CLK] getNet]]
+        set wanted [expr {$clock eq "pclk" ? "pclk" : $root_gate_name}]
+        if {$root ne $wanted} {
+            lappend faults "spare_${name}_gate is clocked from '$root', the plan from $wanted"
+        }
+    }
+    # place: compact, and a unit's cluster among the unit's registers
+    set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$width > 2 * $spare_cluster_width || $height > 2 * $spare_cluster_width} {
+        lappend faults [format "spare cluster %s spreads over %.1f x %.1f um" $name $width $height]
+    }
+    set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    lappend centres $cx $cy
+    if {[dict exists $unit_patterns $name]} {
+        set patterns [dict get $unit_patterns $name]
+        set nearest ""
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} continue
+            set member 0
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} { set member 1 }
+            }
+            if {!$member} continue
+            set box [$inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $cx) + abs(([$box yMin] + [$box yMax]) / 2 - $cy)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest eq "" || [microns $nearest] > $spare_cluster_width} {
+            lappend faults [format "spare cluster %s lies %s um from its unit's nearest register" $name \
+                [expr {$nearest eq "" ? "inf" : [format %.1f [microns $nearest]]}]]
+        }
+    }
+}
+# reach, over the rows
+set farthest 0
+set farthest_point {}
+foreach {x y} [row_points $spare_grid] {
+    set nearest inf
+    foreach {cx cy} $centres {
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_point [format "the row point at %.1f %.1f um" [microns $x] [microns $y]]
+    }
+}
+if {[microns $farthest] > $spare_reach} {
+    lappend faults [format "%s lies %.1f um from the nearest spare cluster, more than %.0f" $farthest_point \
+        [microns $farthest] $spare_reach]
+}
+if {$spare_area > $spare_area_limit * $cell_total} {
+    lappend faults [format "spare cells take %.0f um2, more than %.0f%% of the cell area" $spare_area \
+        [expr {100 * $spare_area_limit}]]
+}
+puts [format "spares: %d clusters, %d cells, %.0f um2 (%.2f%% of the cell area); farthest row point %.1f um from a cluster" \
+    [dict size $clusters] $spare_cells $spare_area [expr {100 * $spare_area / $cell_total}] [microns $farthest]]
+verdict "spare cells" $faults
 
 puts "$passed passed, $failed failed"
 if {$failed} {

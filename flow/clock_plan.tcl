@@ -35,21 +35,22 @@ proc mean {values} {
 proc register_mean {clock} {
     set times {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getType] ne "BLOCK"} {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] getType] ne "BLOCK" && ![string match spare_* [$inst getName]]} {
             lappend times [slow_arrival $pin $clock]
         }
     }
     return [mean $times]
 }
 
-# register clock pins below a net, through buffers and, if asked, clock gates
+# register clock pins below a net, through buffers and, if asked, clock gates; spare cells are not planned
 proc sinks_below {net through_gates} {
     set sinks {}
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending net]
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
+            if {[$iterm getIoType] ne "INPUT" || [string match spare_* [[$iterm getInst] getName]]} continue
             set master [[$iterm getInst] getMaster]
             if {[$master getName] in $::clock_buffers} {
                 lappend pending [[[$iterm getInst] findITerm X] getNet]

@@ -19,10 +19,13 @@ proc arrival {pin clock corner} {
     return [expr {($early + $late) / 2}]
 }
 
+# Spare flip-flops sit behind their cluster's closed gate and are left out.
 proc arrivals {clock corner} {
     set found {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        set kind [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getType] eq "BLOCK" ? "macro" : "register"}]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[string match spare_* [$inst getName]]} continue
+        set kind [expr {[[$inst getMaster] getType] eq "BLOCK" ? "macro" : "register"}]
         lappend found [list [get_full_name $pin] $kind [arrival $pin $clock $corner]]
     }
     return $found

@@ -279,3 +279,58 @@ proc read_corner_parasitics {{prefix eco}} {
         read_spef -corner $corner [file join $::build_dir layout ${prefix}_$corner.spef]
     }
 }
+
+# SPARE CELLS
+# Hard blockages and macros with their halos, as boxes in database units.
+proc blocked_areas {} {
+    set found {}
+    set block [ord::get_db_block]
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+            set area [$blockage getBBox]
+            lappend found [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+        }
+    }
+    set halo [dbu $::macro_halo]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            set area [$inst getBBox]
+            lappend found [list [expr {[$area xMin] - $halo}] [expr {[$area yMin] - $halo}] \
+                [expr {[$area xMax] + $halo}] [expr {[$area yMax] + $halo}]]
+        }
+    }
+    return $found
+}
+
+# Points of the standard-cell rows on a grid of about the step, clear of blocked areas, as a flat x y list.
+proc row_points {step} {
+    set found {}
+    set blocked [blocked_areas]
+    set pitch [dbu $step]
+    set rows [[ord::get_db_block] getRows]
+    set level_step [expr {max(1, int(round($step / [microns [[[lindex $rows 0] getBBox] dy]])))}]
+    set levels [lsort -integer -unique [lmap row $rows {[$row getBBox] yMin}]]
+    set taken {}
+    for {set level 0} {$level < [llength $levels]} {incr level $level_step} {
+        dict set taken [lindex $levels $level] 1
+    }
+    foreach row $rows {
+        set box [$row getBBox]
+        if {![dict exists $taken [$box yMin]]} continue
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        for {set x [expr {[$box xMin] + $pitch / 2}]} {$x < [$box xMax]} {incr x $pitch} {
+            set free 1
+            foreach area $blocked {
+                lassign $area x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                lappend found $x $y
+            }
+        }
+    }
+    return $found
+}

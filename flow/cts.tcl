@@ -15,6 +15,19 @@ foreach {name master path place orientation} $macro_plan {
     $pin disconnect
 }
 
+# SPARE CLOCK GATES
+# The spare clusters' gates are taken off before the tree is built, so that their flip-flops, scattered
+# over the core, do not deepen it. Each is hung on a leaf of its clock's tree after it.
+set spare_gates {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_gate_* [$inst getName]]} {
+        set pin [$inst findITerm CLK]
+        lappend spare_gates $pin [$pin getNet]
+        $inst setDoNotTouch 0
+        $pin disconnect
+    }
+}
+
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
@@ -313,6 +326,63 @@ dict for {name chain_entry} $sram_chains {
 }
 detailed_placement
 global_connect
+
+# SPARE CLOCK GATES
+# Each spare gate takes the nearest leaf of its clock's tree, through buffers and the group gates, a net that
+# drives only registers, with room for one more load under the fanout limit. A leaf behind a group gate
+# toggles only while its group's enable passes, which is cheaper than a leaf of the engine clock, and a fix
+# that uses the cluster moves the gate to the leaf it needs.
+proc register_leaves {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getName] in $::clock_buffers} {
+                lappend pending [[$inst findITerm X] getNet]
+                set leaf 0
+            } elseif {[string match *gcp* [$master getName]] && ![string match spare_* [$inst getName]]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+                set leaf 0
+            } elseif {![$master isSequential] || [$master getType] eq "BLOCK"} {
+                set leaf 0
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+foreach {pin net} $spare_gates {
+    lassign [iterm_center $pin] pin_x pin_y
+    set best ""
+    foreach candidate [register_leaves $net] {
+        set loads 0
+        foreach iterm [$candidate getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} { incr loads }
+        }
+        if {$loads >= $clock_cluster_size} continue
+        foreach iterm [$candidate getITerms] {
+            lassign [iterm_center $iterm] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $candidate $distance]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of [$net getName] has room for [[$pin getInst] getName]"
+    }
+    $pin connect [lindex $best 0]
+    [$pin getInst] setDoNotTouch 1
+    puts [format "%s on %s, %.1f um away" [[$pin getInst] getName] [[lindex $best 0] getName] [microns [lindex $best 1]]]
+}
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again on the tree.

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 7_stitch
+open_stage 7_spares
 
 # The root gate and its enable flop keep their places and sizes from here on.
 set_dont_touch [get_cells {u_root_gate.u_cell root_enable*}]
@@ -11,7 +11,13 @@ estimate_parasitics -placement
 repair_design
 
 # LEGALIZE
+# The spare cells are fixed where legalization puts them.
 detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # SETUP REPAIR
 # Repair keeps a margin, because setup reads worse again at global route. Buffers are kept, because with

@@ -1,5 +1,7 @@
 """Count the cells that layout steps put into the netlist, by class and by the stage that saved them.
 
+The spare cells of the final database are also counted by cluster and kind.
+
 Reads the COMPONENTS of each stage's DEF in a layout folder and names each cell's class from the name that
 the step gave it; cells with the netlist's own names are not counted. Hold cells are split by endpoint in a
 second report, written by flow/hold_census.tcl, which this script appends when it is there.
@@ -15,6 +17,7 @@ import sys
 
 STAGES = [
     ("6_global", "global placement"),
+    ("7_spares", "spare cells"),
     ("8_placed", "detailed placement"),
     ("9_cts", "clock tree"),
     ("10_global_route", "global route"),
@@ -35,6 +38,7 @@ CLASSES = [
     ("port buffers", r"(input|output)\d+"),
     ("clock tree", r"clkbuf_.*|clkload\d+|clkplan_.*"),
     ("antenna diodes", r"ANTENNA_.*"),
+    ("spare cells", r"spare_.*"),
 ]
 KNOWN_OWN = re.compile(r"_\d+_|.*\$_.*|u_macro_\d+|u_cell|u_macro|FILLER_.*|TAP_.*|PHY_.*")
 
@@ -71,6 +75,33 @@ def classify(names):
     return counts, unknown
 
 
+def spare_table(names):
+    clusters = {}
+    kinds = []
+    for full in names:
+        match = re.fullmatch(r"spare_([^_]+)_([a-z0-9]+)_\d+", full)
+        if not match:
+            continue
+        cluster, kind = match.groups()
+        if kind not in kinds:
+            kinds.append(kind)
+        clusters.setdefault(cluster, {})
+        clusters[cluster][kind] = clusters[cluster].get(kind, 0) + 1
+    if not clusters:
+        return ["", "no spare cells in the final database"]
+    lines = ["", "Spare cells in the final database, by cluster and kind.", ""]
+    lines.append(f"{'cluster':10s}" + "".join(f"{kind:>9s}" for kind in kinds) + f"{'cells':>9s}")
+    totals = {kind: 0 for kind in kinds}
+    for cluster in sorted(clusters, key=lambda name: (name.startswith("fill"), len(name), name)):
+        counts = clusters[cluster]
+        for kind in kinds:
+            totals[kind] += counts.get(kind, 0)
+        lines.append(f"{cluster:10s}" + "".join(f"{counts.get(kind, 0):9d}" for kind in kinds)
+                     + f"{sum(counts.values()):9d}")
+    lines.append(f"{'total':10s}" + "".join(f"{totals[kind]:9d}" for kind in kinds) + f"{sum(totals.values()):9d}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--layout", required=True)
@@ -92,6 +123,7 @@ def main():
     lines.append(header)
     for name, _ in CLASSES:
         lines.append(f"{name:32s}" + "".join(f"{counts[name]:14d}" for _, counts, _ in table))
+    lines.extend(spare_table(components(args.final)))
     unknown = table[-1][2]
     if unknown:
         lines.append("")

@@ -71,6 +71,50 @@ set pclk_region_width 200.0             ;# um, pclk registers beside the APB pin
 set pclk_region_height 200.0
 set setup_margin 0.3                    ;# ns kept by setup repair at placement, lost again at global route
 
+# SPARE CELLS
+# One cluster: kind, master and count. The flip-flops take their clock from the cluster's own clock gate,
+# whose enable is tied low, so that they are clocked for timing but never toggle.
+set spare_cluster {
+    flop   sg13g2_sdfrbpq_1  4
+    gate   sg13g2_slgcp_1    1
+    inv    sg13g2_inv_1      4
+    nand2  sg13g2_nand2_1    4
+    nor2   sg13g2_nor2_1     4
+    nand3  sg13g2_nand3_1    2
+    nor3   sg13g2_nor3_1     2
+    aoi21  sg13g2_a21oi_1    2
+    oai21  sg13g2_o21ai_1    2
+    aoi22  sg13g2_a22oi_1    2
+    mux2   sg13g2_mux2_1     2
+    xor2   sg13g2_xor2_1     2
+    buf    sg13g2_buf_8      1
+}
+# Clusters by unit: name, register name patterns, clusters, clock of the cluster's gate.
+set spare_units {
+    apb      {u_apb_slave.* u_apb_cdc.*}           1  pclk
+    csr      {u_csr.*}                             2  clk
+    lane0    {u_lane0.*}                           1  clk
+    lane1    {u_lane1.*}                           1  clk
+    lane2    {u_lane2.*}                           1  clk
+    lane3    {u_lane3.*}                           1  clk
+    regfile  {u_acc_regfile.*}                     2  clk
+    close    {u_window_close.*}                    1  clk
+    hop      {u_hop_monitor.*}                     1  clk
+    sample   {u_sample_in.* u_sample_buffer.*}     1  clk
+    engine   {u_engine_ctrl.* u_bank_ctrl.*}       1  clk
+    result   {u_result_out.*}                      1  clk
+}
+set spare_reach 375.0                   ;# um, Manhattan, from any logic cell to the nearest cluster
+set spare_reach_margin 10.0             ;# um kept at global placement for legalization to move a cluster
+set spare_grid 15.0                     ;# um between the row points that the reach is measured at
+set spare_candidates 64                 ;# places tried for a coverage cluster
+set spare_sample 2000                   ;# uncovered cells counted for each place
+set spare_cluster_width 48.0            ;# um of a row that one cluster takes
+set spare_area_limit 0.02               ;# of the cell area
+set spare_tie_fanout 8                  ;# the kit's fanout limit
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_slew 0.15                 ;# ns at register pins, slow corner

@@ -135,6 +135,13 @@ command = "make check THREADS=4 -o build/flow/layout/8_placed.odb"
 says = "hop_valid is on the other edge"
 needs = ["build/flow/layout/7_stitch.odb", "build/flow/layout/8_placed.odb"]
 
+[[fault]]
+patch = "signoff/faults/spare_input_open.patch"
+build = "make place THREADS=4 -o build/flow/layout/7_stitch.odb"
+command = "make check THREADS=4 -o build/flow/layout/8_placed.odb"
+says = "is not tied low by its cluster"
+needs = ["build/flow/layout/7_stitch.odb", "build/flow/layout/8_placed.odb"]
+
 # The power bench is compiled and run twice, with and without the fault, which takes about 25 minutes.
 [[fault]]
 patch = "signoff/faults/root_gate_held_open.patch"
