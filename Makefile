@@ -184,12 +184,13 @@ $(BUILD)/placed.png: $(SUMS)/picture.sum
 	$(call logged,PICTURE_DEF=$(LAYOUT)/8_placed.def PICTURE=$@ PICTURE_HIDDEN='Metal1 Metal2 Metal3 Metal4 TopMetal2' \
 		$(call draw,flow/picture.tcl),picture)
 
-$(SUMS)/routed_picture.sum: $(FINAL)/$(TOP).def flow/picture.tcl FORCE
-	@$(call remember,$@,$(FINAL)/$(TOP).def flow/picture.tcl)
+# The routed picture shows the wires on Metal2 to Metal5 and the spare clusters as white boxes.
+$(SUMS)/routed_picture.sum: $(FINAL)/$(TOP).gds flow/routed_picture.py FORCE
+	@$(call remember,$@,$(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def flow/routed_picture.py)
 
 $(BUILD)/routed.png: $(SUMS)/routed_picture.sum
-	$(call logged,PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=$@ PICTURE_HIDDEN='Metal1 TopMetal1 TopMetal2' \
-		$(call draw,flow/picture.tcl),routed_picture)
+	$(call logged,klayout -zz -r flow/routed_picture.py -rd gds_file=$(FINAL)/$(TOP).gds \
+		-rd def_file=$(FINAL)/$(TOP).def -rd picture=$@,routed_picture)
 
 # CHECKS
 # CHECK_STAGE names the database that the floorplan and shift checks read.

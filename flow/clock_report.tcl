@@ -161,7 +161,7 @@ proc gates_above {iterm} {
 set counts [dict create 0 0 1 0 2 0]
 foreach pin [all_registers -clock clk -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
+    if {[[$inst getMaster] getType] eq "BLOCK" || [string match spare_* [$inst getName]]} {
         continue
     }
     dict incr counts [expr {min(2, [gates_above [sta::sta_to_db_pin $pin]])}]
