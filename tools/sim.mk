@@ -8,7 +8,7 @@ BENCH_THREADS ?= 2
 # One run for each test:case pair.
 BENCH_RUNS := workload:workload long:long saturate:saturate hop:hop twice:twice idle_start:idle_start \
 	overflow:hop reset_clk:short reset_pclk:short apb_rules:short hop_edge:hop_edge \
-	worst_schedule:worst_schedule+swap_order worst_schedule:worst_derived
+	worst_schedule:worst_schedule+swap_order worst_schedule:worst_derived reschedule:reschedule one_slot:one_slot
 
 # The kit's own models stand in for the cells and SRAM macros that the RTL instantiates.
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -62,7 +62,8 @@ bench_four_state:
 # The top's default BINS is changed in a copy, because the bench passes no parameter, and the cases are made
 # for that count. Both stay in the build folder. bench30 runs every pair at 30 bins; bench-bins runs the
 # sustained runs at every accepted count.
-BENCH_BINS_RUNS := workload:workload worst_schedule:worst_schedule+swap_order worst_schedule:worst_derived
+BENCH_BINS_RUNS := workload:workload worst_schedule:worst_schedule+swap_order worst_schedule:worst_derived \
+	reschedule:reschedule one_slot:one_slot
 
 $(BENCH_BUILD)/bins%/demod.sv: rtl/demod.sv
 	mkdir -p $(@D)
