@@ -175,8 +175,9 @@ test or run that covers it. The bench runs are named as in ``design.json``.
      - The records are cleared whenever no frame runs, the only time the
        schedule can change, and a bit marks a named bin. Stated in the plan;
        the RTL already cleared them.
-     - No bench run changes the schedule between two frames (listed in the
-       README)
+     - ``reschedule`` (``make bench``, and at 24 to 30 bins ``make
+       bench-bins``): the schedule changes between two frames without a
+       reset, and the second frame is bit-exact within the stall bound
    * - R10
      - No swap precedes the first pass after a ``clk`` reset, so the pass could
        wait forever on its tags or add to stale sums.
@@ -349,7 +350,9 @@ test or run that covers it. The bench runs are named as in ``design.json``.
      - The interface now calls ``irq`` a level, says such a pulse may not
        show, and that firmware reads ``STATUS`` and clears only the bits it
        has read.
-     - by reading
+     - ``apb_rules``: a clear of every bit answered one edge after a strobe
+       sets ``STROBE_IN_FRAME``; ``irq`` low when it completes, high for one
+       ``pclk`` cycle at most
    * - R31
      - The placement rule "nearest leaf of its own clock's tree" could hang
        the synchronizer behind the APB request gate, where a frame end
@@ -366,7 +369,8 @@ test or run that covers it. The bench runs are named as in ``design.json``.
      - minor (interface text)
      - The table now says "or later while a request that the ``clk`` side saw
        before the reset is still open", as the ``presetn`` rule above it does.
-     - by reading; ``reset_pclk`` resets during a register access only
+     - ``reset_pclk``: ``presetn`` cuts baseline writes held by a close, and
+       the first transfer starts after the seventh ``pclk`` edge
    * - R33
      - ``presetn`` alone: "keep their values" ignored a transfer that the
        ``clk`` side had already seen, which still completes there.
@@ -386,7 +390,8 @@ test or run that covers it. The bench runs are named as in ``design.json``.
        reset.
      - minor (interface text)
      - The interface now requires both resets after test mode.
-     - by reading
+     - ``reset_clk``: a scan shift with ``irq`` high, then both resets;
+       ``irq`` low and every register at its reset value
    * - R36
      - The plan quoted 0.30 mW as the sheet's idle limit.
      - minor (plan text)

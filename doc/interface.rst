@@ -177,7 +177,8 @@ first one included, and stops collecting after the last of them.
 * A beat that comes while no frame is collecting, and does not start one, is
   ignored.
 * A beat with ``smp_frame`` high while a frame is collecting is stored as an
-  ordinary beat of that frame, and sets ``STATUS.STROBE_IN_FRAME``.
+  ordinary beat of that frame, and sets ``STATUS.STROBE_IN_FRAME`` at the
+  third ``clk`` edge after the edge that takes it.
 * A new frame may start in the cycle after the last beat of the previous one,
   while the previous frame is still being processed.
 * Clearing ``CTRL.ENABLE`` during a frame does not stop that frame.
@@ -185,7 +186,8 @@ first one included, and stops collecting after the last of them.
 The source must send at most one vector in every 144 cycles on average, and
 must not run more than one block ahead of the engine. If a block starts
 arriving while the block before the previous one is still being processed,
-``STATUS.SAMPLE_OVERRUN`` is set and the results of that frame are not
+``STATUS.SAMPLE_OVERRUN`` is set at the third ``clk`` edge after the edge
+that takes the block's first beat, and the results of that frame are not
 defined.
 
 The engine processes a block in at most 4,448 cycles, 139 cycles a vector,
@@ -197,6 +199,13 @@ except that after a window's last block the read-back for the close, ``2P`` +
 3 cycles, can set the pace when ``S`` is small, up to 2 ``P`` + ``BINS`` + 20
 cycles a receiver (80 at 30 bins). The time from a window's last sample beat
 to its ``res_tlast`` adds the close of the last receiver, about 80 cycles.
+
+With ``res_tready`` high, the first beats of receivers ``r`` and ``r`` + 1 of
+a window therefore leave at least 32 × ``S`` cycles apart, and at most the
+larger of 32 × ``S`` + ``D`` and 2 ``P`` + ``BINS`` + 20 cycles apart, where
+``D`` is the stall above (22 with fewer than eight slots). With one slot the
+read-back term is the larger at every ``BINS`` (68 cycles at 24 bins), and
+with two or more slots the issue term is.
 
 Demodulation
 ------------
@@ -293,7 +302,10 @@ entry that only a window's last beat may take.
 * If the extra entry is still taken when a window's first beat arrives, the
   whole window is dropped, its last beat included.
 * Each dropped beat adds one to ``DROPS.BEATS``, each window dropped whole adds
-  one to ``DROPS.WINDOWS``, and the first drop sets ``STATUS.RESULT_OVERFLOW``.
+  one to ``DROPS.WINDOWS``, and the first drop sets ``STATUS.RESULT_OVERFLOW``
+  at the ``clk`` edge at which the dropped beat would have been taken with
+  ``res_tready`` high throughout. The stream never stalls the engine, so that
+  edge does not depend on ``res_tready``.
 
 Packet boundaries therefore always mark whole windows, and a packet shorter
 than 16 × ``P`` beats is a damaged window.
@@ -327,8 +339,12 @@ the eligible listen bin ``j`` with the smallest sum (the lowest ``j`` on a tie):
   frequency.
 
 If no listen bin is eligible, the tone keeps its frequency and sets
-``BLOCKED[t]`` and ``STATUS.HOP_BLOCKED``. Exemption and eligibility follow
-the exchanges:
+``BLOCKED[t]`` and ``STATUS.HOP_BLOCKED``. The hop step decides one tone every
+four ``clk`` cycles and ends at the edge ``F`` at which ``FRAMES`` counts the
+frame (Frame activity), so tone ``t`` is decided at edge ``F`` - 61 + 4 ×
+``t``. A blocked tone sets its bits at that edge, which is the edge at which
+its ``hop_valid`` beat would have been taken.
+Exemption and eligibility follow the exchanges:
 
 * An exchange is *waiting* from its ``hop_valid`` beat until the next frame
   starts; that frame is the first to use it, and the exchange is then *active
@@ -557,6 +573,27 @@ side holds the OR of the enabled bits in a flip-flop that changes on the same
    * - A status bit cleared, or ``IRQ_ENABLE`` written, by a transfer that the
        ``clk`` side answers at edge ``C`` + ``N``
      - The second ``pclk`` edge after ``C`` + ``N``
+
+The events set their bits at these ``clk`` edges, where ``B`` is the edge that
+takes the beat named and ``F`` the edge at which ``FRAMES`` counts the frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set at edge ``E``
+   * - ``RESULT_OVERFLOW``
+     - The edge at which the first dropped beat would have been taken with
+       ``res_tready`` high throughout
+   * - ``HOP_BLOCKED``
+     - ``F`` - 61 + 4 × ``t``, for the lowest tone ``t`` that the hop step finds
+       blocked
+   * - ``STROBE_IN_FRAME``
+     - ``B`` + 3, for a beat with ``smp_frame`` high inside a frame
+   * - ``SAMPLE_OVERRUN``
+     - ``B`` + 3, for the first beat of a block that overruns the sample buffer
+   * - ``FRAME_DONE``
+     - ``F``
 
 ``apb_pready`` rises at the third ``pclk`` edge after the answer, so ``irq``
 has followed a clearing write one ``pclk`` edge before ``apb_pready`` rises and

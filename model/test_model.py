@@ -249,8 +249,9 @@ def signed_array(values, width):
     return numpy.where(values >> (width - 1), values - (1 << width), values)
 
 
-def vectorized_results(folder, bins):
-    # A second, array-based reading of one single-frame case from its files.
+def vectorized_results(folder, bins, after_pause=False):
+    # A second, array-based reading of one single-frame case from its files. With after_pause, only the frame
+    # after the case's last pause is read, with the registers as the last writes left them.
     writes = {}
     for line in (folder / "setup.mem").read_text().split("\n")[1:]:
         if line and int(line[:2], 16) == 1:
@@ -260,9 +261,12 @@ def vectorized_results(folder, bins):
     baselines = numpy.array([writes[BL + 4 * index] for index in range(256)]).reshape(16, 16)
     codes = numpy.array([writes.get(FREQ + 4 * number, 0) & 0x3FF for number in range(bins)])
 
+    lines = (folder / "beats.mem").read_text().split("\n")[1:]
+    if after_pause:
+        lines = lines[max(index for index, line in enumerate(lines) if line.startswith("2")) + 1:]
     beats = []
     started = False
-    for line in (folder / "beats.mem").read_text().split("\n")[1:]:
+    for line in lines:
         if line and line[0] == "0":
             started = started or int(line[1], 16) & 1
             if started:
@@ -307,7 +311,7 @@ class Files(unittest.TestCase):
         with tempfile.TemporaryDirectory() as folder:
             for bins in (25, 28):
                 for name in ("workload", "short", "long", "twice", "saturate", "idle_start", "worst_schedule",
-                             "swap_order"):
+                             "swap_order", "one_slot"):
                     case = make_cases.Case(name, bins, 1)
                     make_cases.BUILDERS[name](case)
                     path = pathlib.Path(folder) / f"{name}_{bins}"
@@ -317,7 +321,37 @@ class Files(unittest.TestCase):
                     self.assertEqual([int(line, 16) for line in lines], expected, f"{name} at {bins} bins")
 
 
+    def test_second_schedule_alone(self):
+        # The second frame of reschedule gives what a case holding that frame alone would give.
+        with tempfile.TemporaryDirectory() as folder:
+            for bins in (24, 30):
+                case = make_cases.Case("reschedule", bins, 1)
+                make_cases.BUILDERS["reschedule"](case)
+                path = pathlib.Path(folder) / f"reschedule_{bins}"
+                case.write_files(path)
+                lines = (path / "results.mem").read_text().split("\n")[1:-1]
+                expected = vectorized_results(path, bins, after_pause=True)
+                self.assertEqual(len(lines), 3 * len(expected) // 2, f"{bins} bins")
+                self.assertEqual([int(line, 16) for line in lines[-len(expected):]], expected, f"{bins} bins")
+
+
 class Schedules(unittest.TestCase):
+    def test_reschedule_names_new_bins(self):
+        for bins in range(24, 31):
+            case = make_cases.Case("reschedule", bins, 1)
+            make_cases.BUILDERS["reschedule"](case)
+            frames = [[], []]
+            for index, (kind, address, data) in enumerate(case.setup):
+                if kind == make_cases.WRITE and SCHED <= address < SCHED + 32:
+                    frames[len(frames[0]) == 8].append(
+                        [data >> (8 * lane) & 0x1F for lane in range(4) if data >> (8 * lane + 7) & 1])
+            first = [number for slot in frames[0] for number in slot]
+            second = [number for slot in frames[1] for number in slot]
+            self.assertTrue(all(len(set(slot)) == len(slot) for slot in frames[0] + frames[1]), f"{bins} bins")
+            self.assertEqual(sorted(first), sorted(2 * list(range(bins - 16))), f"{bins} bins")
+            self.assertEqual(sorted(second), sorted(2 * list(range(bins - 16, bins))), f"{bins} bins")
+
+
     def test_worst_schedule_legal(self):
         for bins in range(24, 31):
             case = make_cases.Case("worst_schedule", bins, 1)

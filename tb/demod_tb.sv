@@ -20,6 +20,7 @@ module demod_tb;
   localparam logic [7:0] WRITE_REFUSED = 8'h03;
   localparam logic [7:0] READ_REFUSED  = 8'h04;
   localparam logic [3:0] IDLE          = 4'h1;
+  localparam logic [3:0] PAUSE         = 4'h2;
 
   // REGISTER MAP
   localparam logic [12:0] CTRL     = 13'h000;
@@ -65,6 +66,8 @@ module demod_tb;
   localparam int ANSWER_MEMORY   = 8;
   localparam int BEAT_CLOCK_EDGES = 3;        // engine clock edges after a beat that starts no frame
   localparam int BASELINE_WAIT   = 16;        // clk cycles that a close holds the baseline memory
+  localparam int STATUS_EDGES    = 3;         // clk edges from a beat taken to the status bit it sets
+  localparam int TONE_CYCLES     = 4;         // hop step cycles for each drive tone
   localparam int REPORT_LIMIT  = 30;
   localparam real PCLK_PERIOD  = 20.833;
   localparam real PCLK_OFFSET  = 5.3;
@@ -118,6 +121,7 @@ module demod_tb;
   logic [63:0] final_items [0:FINAL_DEPTH-1];
   logic [63:0] outcome_results [0:OUTCOMES*PACKET_DEPTH-1];   // second frame of hop_edge, by exchanges used
   int          setup_count = 0;
+  int          setup_first = 0;               // setup items applied before the stream, the rest at its pauses
   int          beat_count = 0;
   int          result_count = 0;
   int          hop_count = 0;
@@ -132,6 +136,9 @@ module demod_tb;
   bit          shadow_known [0:2047];
 
   // SAMPLE SOURCE
+  int          pause_items = 0;               // setup items that the stream waits for
+  int          pause_next = 0;                // the first of them
+  int          window_slots [0:WINDOW_DEPTH-1];
   bit          samples_abort = 1'b0;
   bit          samples_done = 1'b0;
   int          frames_started = 0;
@@ -143,6 +150,8 @@ module demod_tb;
   int          ahead_block = -1;              // block of each frame sent back to back after the block before it
   int          window_delay = 0;              // cycles added before each window after a frame's first
   int          inject_strobe_beat = -1;
+  longint      strobe_at_ps = -1;             // a strobe is also put on the beat that this clk edge takes
+  longint      vector_ps = -1;                // clk edge that takes the first beat of the latest vector
   bit          strobe_injected = 1'b0;
   int          beat_limit = 0;
   int          edge_item = -1;                // first beat item of the later frame
@@ -154,6 +163,9 @@ module demod_tb;
   bit          allow_drops = 1'b0;
   bit          ignore_results = 1'b0;         // results of a frame that overran the sample buffer
   logic [63:0] packet [0:PACKET_DEPTH-1];
+  longint      packet_taken [0:PACKET_DEPTH-1];   // clk edge at which each beat of the packet was taken
+  int          profile_window = -1;
+  longint      profile_taken [0:PACKET_DEPTH-1];  // its beats' edges, from its last sample beat
   int          packet_length = 0;
   int          expected_window = 0;
   longint      received_beats = 0;
@@ -177,6 +189,7 @@ module demod_tb;
   bit          apb_abort = 1'b0;
   longint      presetn_rise_ps = 0;
   longint      presetn_margin = -1;           // least pclk cycles between a first transfer and its earliest edge
+  longint      presetn_widest = 0;            // most of them
   bit          background_done = 1'b0;
   bit          background_completed = 1'b0;
   bit          background_error = 1'b0;
@@ -219,11 +232,15 @@ module demod_tb;
   longint      irq_fall_ps = -1;
   int          irq_changes = 0;
   logic        irq_at_done = 1'b0;            // irq at the pclk edge at which the last transfer completed
-  longint      strobe_ps = -1;                // clk edge that takes the injected strobe
+  longint      strobe_ps = -1;                // clk edge that takes the last strobe inside a frame
   longint      presetn_fall_ps = -1;
   logic        irq_before_presetn = 1'b0;
   longint      frame_rise_ps [0:WINDOW_DEPTH-1];  // irq rise after each frame end, -1 if irq was high already
   int          same_cycle_clears = 0;         // FRAME_DONE clears answered at the edge of a frame end
+  int          blocked_tone [0:WINDOW_DEPTH-1];   // lowest tone that a frame blocked with HOP_BLOCKED enabled
+  logic [15:0] blocked_seen = '0;             // BLOCKED bits read so far
+  bit          blocked_cleared = 1'b0;        // HOP_BLOCKED cleared after its first rise, its enable off
+  int          unenabled_frame = -1;          // the frame that then set HOP_BLOCKED again
 
   // CLOCKS
   initial begin
@@ -417,6 +434,14 @@ module demod_tb;
     receiver_beats = int'(counts[6]);
     window_count   = int'(counts[7]);
     window_beats   = 16 * receiver_beats;
+
+    setup_first = setup_count;
+    for (int index = 0; index < beat_count; index++)
+      if (beat_items[index][47:44] == PAUSE)
+        setup_first -= int'(beat_items[index][31:0]);
+    pause_next = setup_first;
+    if (setup_first < 0)
+      fail($sformatf("case %s: its pauses hold more than the %0d setup items", case_name, setup_count));
 
     if (bin_count < 24 || bin_count > 30 || receiver_beats != (bin_count + 1) / 2)
       fail($sformatf("case %s: BINS %0d and P %0d do not agree", case_name, bin_count, receiver_beats));
@@ -771,7 +796,7 @@ module demod_tb;
   endfunction
 
   task automatic apply_setup(input bit registers_only, input bit skip_stored = 1'b0);
-    for (int index = 0; index < setup_count; index++)
+    for (int index = 0; index < setup_first; index++)
       if ((!registers_only || setup_items[index][44:32] < BASELINE)
           && !(skip_stored && already_stored(setup_items[index])))
         apply_item(setup_items[index], "setup.mem", index);
@@ -894,6 +919,17 @@ module demod_tb;
         continue;
       end
 
+      if (item[47:44] == PAUSE) begin
+        while (cycle < slot_start && !samples_abort)
+          @(negedge clk);
+        pause_items = int'(item[31:0]);
+        wait (pause_items == 0 || samples_abort);
+        @(negedge clk);
+        if (slot_start < cycle)
+          slot_start = cycle;
+        continue;
+      end
+
       if (index == edge_item && edge_delay >= 0)
         slot_start = earlier_end + edge_delay;
       if (vector_beat == 0 && collecting && frame_beat > 0 && frame_beat % window_length == 0)
@@ -914,6 +950,8 @@ module demod_tb;
       if (index == edge_item - 1)
         earlier_end = cycle;
 
+      if (vector_beat == 0)
+        vector_ps = clk_after(now_ps(), 1);
       frame_bit = item[40];
       if (!collecting && item[40] && shadow_of(CTRL)[0]) begin
         collecting    = 1'b1;
@@ -924,8 +962,12 @@ module demod_tb;
       end else if (collecting && frame_beat == inject_strobe_beat && !strobe_injected) begin
         frame_bit       = 1'b1;
         strobe_injected = 1'b1;
-        strobe_ps       = clk_after(now_ps(), 1);
+      end else if (collecting && clk_after(now_ps(), 1) == strobe_at_ps) begin
+        frame_bit    = 1'b1;
+        strobe_at_ps = -1;
       end
+      if (collecting && frame_bit && frame_beat > 0)
+        strobe_ps = clk_after(now_ps(), 1);
 
       smp_valid = 1'b1;
       smp_frame = frame_bit;
@@ -935,6 +977,7 @@ module demod_tb;
         if (frame_beat % window_length == window_length - 1 && windows_sent < WINDOW_DEPTH) begin
           window_last_sample[windows_sent] = cycle;
           window_last_ps[windows_sent]     = clk_after(now_ps(), 1);
+          window_slots[windows_sent]       = config_field(16, 3) + 1;
           windows_sent++;
         end
         frame_beat++;
@@ -1065,6 +1108,9 @@ module demod_tb;
         window_outcome[window] = DROPPED;
       window_outcome[chosen]  = packet_length == window_beats ? FULL : DAMAGED;
       window_received[chosen] = packet_length;
+      if (chosen == profile_window && packet_length == window_beats && chosen < windows_sent)
+        for (int beat = 0; beat < window_beats; beat++)
+          profile_taken[beat] = packet_taken[beat] - window_last_ps[chosen];
       if (packet_length == window_beats && chosen < windows_sent)
         if (cycle - window_last_sample[chosen] > worst_latency)
           worst_latency = cycle - window_last_sample[chosen];
@@ -1074,7 +1120,8 @@ module demod_tb;
   endfunction
 
   function automatic void take_result(input logic [63:0] data, input logic last);
-    packet[packet_length] = data;
+    packet[packet_length]       = data;
+    packet_taken[packet_length] = now_ps();
     packet_length++;
     received_beats++;
     if (last)
@@ -1113,8 +1160,22 @@ module demod_tb;
   end
 
   // RUN STEPS
+  // The stream waits at a pause until every frame has ended and the pause's setup items are applied.
+  task automatic serve_pauses();
+    while (!samples_done) begin
+      wait (samples_done || pause_items > 0);
+      if (pause_items > 0) begin
+        wait_frames_ended();
+        for (int index = pause_next; index < pause_next + pause_items; index++)
+          apply_item(setup_items[index], "setup.mem", index);
+        pause_next += pause_items;
+        pause_items = 0;
+      end
+    end
+  endtask
+
   task automatic wait_case_end();
-    wait (samples_done);
+    serve_pauses();
     wait (expected_window >= window_count && hop_index >= hop_count);
     wait_frames_ended();
     repeat (100) @(posedge clk);
@@ -1190,6 +1251,8 @@ module demod_tb;
                      (earliest - apb_done_ps) / pclk_step));
     else if (presetn_margin < 0 || (apb_done_ps - earliest) / pclk_step < presetn_margin)
       presetn_margin = (apb_done_ps - earliest) / pclk_step;
+    if (apb_done_ps > earliest && (apb_done_ps - earliest) / pclk_step > presetn_widest)
+      presetn_widest = (apb_done_ps - earliest) / pclk_step;
   endfunction
 
   // irq falls with presetn and comes back at the fourth pclk edge after it rises, while an enabled bit is set.
@@ -1335,17 +1398,21 @@ module demod_tb;
 
   // RECEIVER SPACING
   // With res_tready always high, the receivers of a closing block send their bursts one pass apart, so the
-  // first beats of receivers r and r + 1 of a window are 32 x S to 32 x S + D cycles apart, with D the stall
-  // between receivers. The interface gives D for eight slots, and fewer slots take less, so 22 stands for them.
-  function automatic int receiver_stall(input int bin_total, input int slots);
-    if (slots < 8 || bin_total >= 28)
-      return 22;
-    return bin_total == 27 ? 21 : 20;
+  // first beats of receivers r and r + 1 of a window are at least 32 x S cycles apart. A pass takes at most
+  // 32 x S + D, with D = 20, 21 or 22 for eight slots by BINS and 22 for fewer. With few slots the close's
+  // read-back can set the pace instead, at up to 2P + BINS + 20 cycles a receiver.
+  function automatic int receiver_limit(input int bin_total, input int slots);
+    int issue = 32 * slots + 22;
+    int read_back = 2 * ((bin_total + 1) / 2) + bin_total + 20;
+    if (slots == 8)
+      return issue - (bin_total >= 28 ? 0 : bin_total == 27 ? 1 : 2);
+    return issue > read_back ? issue : read_back;
   endfunction
 
+  // Windows with the same slot count are reported together.
   task automatic check_receiver_spacing(input int first_burst);
     logic [31:0] info;
-    int          slots = config_field(16, 3) + 1;
+    int          slots;
     int          shortest;
     int          longest;
     int          burst;
@@ -1354,13 +1421,14 @@ module demod_tb;
     int          widest = 0;
 
     read_register(INFO, info);
-    shortest = 32 * slots;
-    longest  = 32 * slots + receiver_stall(int'(info[4:0]), slots);
     if (burst_count - first_burst != 16 * window_count) begin
       fail($sformatf("%0d receiver bursts in %0d windows", burst_count - first_burst, window_count));
       return;
     end
     for (int window = 0; window < window_count; window++) begin
+      slots    = window_slots[window];
+      shortest = 32 * slots;
+      longest  = receiver_limit(int'(info[4:0]), slots);
       for (int receiver = 0; receiver < 15; receiver++) begin
         burst = first_burst + 16 * window + receiver;
         gap   = int'((burst_start[burst + 1] - burst_start[burst] + clk_step / 2) / clk_step);
@@ -1372,9 +1440,13 @@ module demod_tb;
           fail($sformatf("window %0d: receivers %0d and %0d start %0d cycles apart, outside %0d to %0d", window,
                          receiver, receiver + 1, gap, shortest, longest));
       end
+      if (window + 1 == window_count || window_slots[window + 1] != slots) begin
+        $display("receivers of a window start %0d to %0d cycles apart with %0d slots, allowed %0d to %0d", narrowest,
+                 widest, slots, shortest, longest);
+        narrowest = 0;
+        widest    = 0;
+      end
     end
-    $display("receivers of a window start %0d to %0d cycles apart, allowed %0d to %0d", narrowest, widest,
-             shortest, longest);
   endtask
 
   // CASE LIST
@@ -1407,7 +1479,7 @@ module demod_tb;
 
   // RUNS
   task automatic run_case();
-    bit sustained = test_name inside {"workload", "worst_schedule"};
+    bit sustained = test_name inside {"workload", "worst_schedule", "reschedule", "one_slot"};
     int vector_cycles;
     int slowest = 0;
     int first_burst;
@@ -1478,11 +1550,21 @@ module demod_tb;
     check_tables(1);
     check_shadow_registers();
 
+    // STROBE WITHOUT ITS ENABLE
+    // The case's strobe inside the frame sets STROBE_IN_FRAME while every enable but its own and FRAME_DONE's
+    // is set, and irq must not move.
+    irq_write(IRQ_ENABLE, 32'h3E & ~(32'h1 << STROBE_IN_FRAME) & ~(32'h1 << FRAME_DONE), 1'b0);
+    changes   = irq_changes;
+    strobe_ps = -1;
     ready_mode = READY_GENTLE;
     start_samples();
     wait_case_end();
     apply_final();
     check_case_end();
+    if (strobe_ps < 0)
+      fail("the case sent no strobe inside its frame");
+    else if (irq !== 1'b0 || irq_changes != changes)
+      fail("irq moved when STROBE_IN_FRAME was set with its enable off");
 
     // ENGINE CLOCK STOPPED AFTER THE FRAME
     repeat (8) @(negedge pclk);
@@ -1583,6 +1665,8 @@ module demod_tb;
     longint      served_ps = now_ps();
     int          served_changes = irq_changes;
     int          rises = 0;
+    int          blocked_rises = 0;
+    longint      blocked_edge;
 
     if (config_field(4, 4) != 0 || window_count > WINDOW_DEPTH) begin
       fail("the frame end check needs frames of one window");
@@ -1698,7 +1782,7 @@ module demod_tb;
 
     // IRQ AT THE FRAME ENDS
     // FRAME_DONE is set at edge F and irq follows at the second pclk edge. A frame that also set HOP_BLOCKED
-    // with its enable is left out, because that bit may come earlier in the hop step.
+    // with its enable is left out, because that bit comes earlier in the hop step.
     for (int frame = 0; frame < window_count; frame++) begin
       if (frame_rise_ps[frame] < 0 || blocked[frame])
         continue;
@@ -1711,6 +1795,30 @@ module demod_tb;
              same_cycle_clears);
     if (rises == 0 || same_cycle_clears == 0)
       fail("no irq rise timed at a frame end, or no FRAME_DONE clear at one");
+
+    // IRQ AT A BLOCKED TONE
+    // The hop step decides tone t four cycles a tone and ends at edge F, so a blocked tone t sets HOP_BLOCKED
+    // at edge F - 4 x (15 - t) - 1. With the bit clear and its enable set, irq follows the lowest such tone.
+    // The frame that sets the bit again with its enable off must raise irq only at its end.
+    for (int frame = 0; frame < window_count; frame++) begin
+      if (blocked_tone[frame] < 0 || frame_rise_ps[frame] < 0)
+        continue;
+      blocked_rises++;
+      blocked_edge = window_last_ps[frame]
+                   + longint'(frame_low - TONE_CYCLES * (15 - blocked_tone[frame]) - 1) * clk_step;
+      if (frame_rise_ps[frame] != pclk_after(blocked_edge, 2))
+        fail($sformatf("irq rose %0d ps after frame %0d blocked tone %0d, expected at the second pclk edge after it",
+                       frame_rise_ps[frame] - blocked_edge, frame, blocked_tone[frame]));
+      else
+        $display("irq rose at the second pclk edge after frame %0d blocked tone %0d, %0d cycles before its end",
+                 frame, blocked_tone[frame], TONE_CYCLES * (15 - blocked_tone[frame]) + 1);
+    end
+    if (blocked_rises == 0)
+      fail("no irq rise timed at a blocked tone");
+    if (unenabled_frame < 0 || frame_rise_ps[unenabled_frame] < 0 || blocked[unenabled_frame])
+      fail("no frame set HOP_BLOCKED with its enable off and irq low before its end");
+    else
+      $display("frame %0d set HOP_BLOCKED with its enable off, and irq rose at its end", unenabled_frame);
   endtask
 
   // FRAME_DONE AFTER EACH FRAME END
@@ -1721,11 +1829,14 @@ module demod_tb;
                                   inout int served_changes, output bit blocked);
     logic [31:0] status;
     logic [31:0] frames;
+    logic [31:0] blocked_bits;
+    logic [15:0] new_bits;
     longint      limit = cycle + 20000;
     bit          expect_done = landed != 2;
 
     blocked              = 1'b0;
     frame_rise_ps[frame] = -1;
+    blocked_tone[frame]  = -1;
     if (expect_done) begin
       while (irq !== 1'b1 && cycle < limit)
         @(negedge pclk);
@@ -1753,14 +1864,31 @@ module demod_tb;
       fail($sformatf("irq high before frame %0d ended", frame));
     blocked = status[HOP_BLOCKED] && irq_enable_shadow[HOP_BLOCKED];
 
+    // BLOCKED TONES
+    // HOP_BLOCKED is cleared after it first raised irq, with its enable off, so that a later frame sets it
+    // again without its enable.
+    if (status[HOP_BLOCKED]) begin
+      read_register(BLOCKED, blocked_bits);
+      new_bits     = blocked_bits[15:0] & ~blocked_seen;
+      blocked_seen = blocked_seen | blocked_bits[15:0];
+      for (int tone = 15; tone >= 0; tone--)
+        if (blocked && new_bits[tone])
+          blocked_tone[frame] = tone;
+      if (blocked_cleared && unenabled_frame < 0)
+        unenabled_frame = frame;
+    end
+
     if (!keep && status[FRAME_DONE]) begin
       irq_write(STATUS, 32'h1 << FRAME_DONE, blocked);
       frames_cleared = frame + 1;
     end
     if (landed == 2)
       frames_cleared = frame + 1;
-    if (blocked)
+    if (blocked) begin
       irq_write(IRQ_ENABLE, 32'h1 << FRAME_DONE, keep);
+      irq_write(STATUS, 32'h1 << HOP_BLOCKED, keep);
+      blocked_cleared = 1'b1;
+    end
     served_ps      = now_ps();
     served_changes = irq_changes;
   endtask
@@ -1812,14 +1940,62 @@ module demod_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // Windows 5 to 7 each follow a long idle, and the stream never stalls the engine, so their beats are made
+  // at the same offsets from their last sample beats. Window 5 is taken whole and gives the offsets. The
+  // given window stalls after beat 3P + 1, so that the 17th beat after it is the first dropped, and the drop
+  // sets RESULT_OVERFLOW at the edge at which window 5's beat of that number was taken. irq follows at the
+  // second pclk edge if the bit's enable is set, and does not move if not.
+  task automatic timed_overflow(input int window, input bit enabled);
+    int          stall_after = 3 * receiver_beats + 1;
+    int          dropped = stall_after + 17;
+    int          changes;
+    longint      drop_edge;
+    logic [31:0] status;
+
+    wait (window_outcome[profile_window] != PENDING);
+    if (window_outcome[profile_window] != FULL) begin
+      fail($sformatf("window %0d, which gives the beat offsets, was not received whole", profile_window));
+      return;
+    end
+    wait (expected_window == window && packet_length > stall_after);
+    ready_mode = READY_STALL;
+    changes    = irq_changes;
+    if (packet_length != stall_after + 1)
+      fail($sformatf("window %0d: the stall came after beat %0d, not %0d", window, packet_length - 1, stall_after));
+    for (int beat = 0; beat <= stall_after; beat++)
+      if (packet_taken[beat] - window_last_ps[window] != profile_taken[beat])
+        fail($sformatf("window %0d: beat %0d taken %0d ps off window %0d's offset", window, beat,
+                       packet_taken[beat] - window_last_ps[window] - profile_taken[beat], profile_window));
+    drop_edge = window_last_ps[window] + profile_taken[dropped];
+
+    wait_frames_ended();
+    if (enabled && (irq !== 1'b1 || irq_changes != changes + 1 || irq_rise_ps != pclk_after(drop_edge, 2)))
+      fail($sformatf("window %0d: irq moved %0d times, rose %0d ps after the first drop's edge, expected at the second pclk edge",
+                     window, irq_changes - changes, irq_rise_ps - drop_edge));
+    else if (!enabled && (irq !== 1'b0 || irq_changes != changes))
+      fail($sformatf("window %0d: irq moved when RESULT_OVERFLOW was set with its enable off", window));
+    else
+      $display("window %0d: first drop at beat %0d, irq %s", window, dropped,
+               enabled ? string'("rose at the second pclk edge after its edge")
+                       : string'("did not move with the enable off"));
+    read_register(STATUS, status);
+    if (!status[RESULT_OVERFLOW])
+      fail($sformatf("window %0d: RESULT_OVERFLOW not set by a drop", window));
+
+    ready_mode = READY_ALWAYS;
+    wait (window_outcome[window] != PENDING);
+    if (window_received[window] != dropped + 1)
+      fail($sformatf("window %0d kept %0d beats, expected %0d", window, window_received[window], dropped + 1));
+  endtask
+
   task automatic run_overflow();
     logic [31:0] status;
     longint      stall_ps;
     int          dropped_windows = 0;
 
     check_info();
-    if (window_count < 4) begin
-      fail($sformatf("case %s has %0d windows, the overflow run needs four", case_name, window_count));
+    if (window_count < 8) begin
+      fail($sformatf("case %s has %0d windows, the overflow run needs eight", case_name, window_count));
       return;
     end
     apply_setup(1'b0);
@@ -1865,6 +2041,17 @@ module demod_tb;
     // ENGINE CLOCK AFTER THE LAST BEAT
     check_last_beat(3, 0);
     check_last_beat(4, 1);
+
+    // OVERFLOW EDGE
+    // RESULT_OVERFLOW is cleared before each of windows 6 and 7, with its enable set for window 6 and off for
+    // window 7, where two other enables are set.
+    irq_write(STATUS, 32'h1 << RESULT_OVERFLOW, 1'b0);
+    profile_window = 5;
+    timed_overflow(6, 1'b1);
+    irq_write(IRQ_ENABLE, (32'h1 << STROBE_IN_FRAME) | (32'h1 << SAMPLE_OVERRUN), 1'b0);
+    irq_write(STATUS, 32'h1 << RESULT_OVERFLOW, 1'b0);
+    timed_overflow(7, 1'b0);
+    irq_write(IRQ_ENABLE, 32'h1 << RESULT_OVERFLOW, 1'b1);
     wait_case_end();
 
     // OUTCOME
@@ -1875,7 +2062,9 @@ module demod_tb;
         fail($sformatf("window 1 outcome %0d, expected a short packet", window_outcome[window]));
       else if (window == 2 && window_outcome[window] != DROPPED)
         fail($sformatf("window 2 outcome %0d, expected dropped whole", window_outcome[window]));
-      else if (window != 1 && window != 2 && window_outcome[window] != FULL)
+      else if ((window == 6 || window == 7) && window_outcome[window] != DAMAGED)
+        fail($sformatf("window %0d outcome %0d, expected a short packet", window, window_outcome[window]));
+      else if (window != 1 && window != 2 && window != 6 && window != 7 && window_outcome[window] != FULL)
         fail($sformatf("window %0d outcome %0d, expected whole", window, window_outcome[window]));
     end
     $display("overflow: window 1 kept %0d of %0d beats, %0d beats and %0d windows dropped",
@@ -1905,6 +2094,7 @@ module demod_tb;
     longint      fall;
     longint      rise;
     longint      access;
+    int          changes;
 
     check_clk_release();
     check_info();
@@ -1976,6 +2166,68 @@ module demod_tb;
     wait_case_end();
     apply_final();
     check_case_end();
+
+    // SCAN SHIFT, THEN BOTH RESETS
+    // irq is high with FRAME_DONE set and every bit enabled when test mode starts. After the shift and both
+    // resets irq must be low, and every register at its reset value.
+    irq_write(IRQ_ENABLE, 32'h3E, 1'b1);
+    scan_shift(200);
+    frames_started = 0;
+    frames_cleared = 0;
+    reset_both();
+    changes = irq_changes;
+    if (irq !== 1'b0)
+      fail("irq high after a scan shift and both resets");
+    check_reset_values();
+    repeat (20) @(negedge pclk);
+    if (irq !== 1'b0 || irq_changes != changes)
+      fail("irq moved after a scan shift and both resets");
+  endtask
+
+  // Shifts the chains in test mode with every clock gate open. The port rules rest until the resets that
+  // must follow.
+  task automatic scan_shift(input int cycles);
+    armed = 1'b0;
+    @(negedge pclk);
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
+    for (int shift = 0; shift < cycles; shift++) begin
+      scan_in = 8'(37 * shift + 11);
+      @(negedge clk);
+    end
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    @(negedge pclk);
+    scan_mode = 1'b0;
+  endtask
+
+  // Returns at the falling pclk edge from which a transfer started by pclk_pulse_during has its edge C the
+  // given number of cycles before the next receiver's first result beat, predicted from the last two.
+  task automatic aim_before_close(input int lead);
+    longint gap;
+    longint target;
+    longint start;
+    int     seen;
+
+    forever begin
+      seen = burst_count;
+      wait (burst_count > seen);
+      if (burst_count < 2)
+        continue;
+      gap = burst_start[burst_count - 1] - burst_start[burst_count - 2];
+      if (gap > longint'(VECTOR_CYCLES) * clk_step)
+        continue;
+      target = burst_start[burst_count - 1] + gap - longint'(lead) * clk_step;
+      start  = pclk_after(now_ps(), 3);
+      if (start < apb_start_ps)
+        start = apb_start_ps;
+      while (clk_after(start, 2) < target)
+        start += pclk_step;
+      if (clk_after(start, 2) < target + 3 * clk_step) begin
+        wait_pclk_fall(start - 3 * pclk_step);
+        return;
+      end
+    end
   endtask
 
   task automatic run_reset_pclk();
@@ -1986,6 +2238,8 @@ module demod_tb;
     bit          error;
     bit          completed;
     int          pulses;
+    int          open_late;
+    int          attempts;
 
     check_pclk_release();
     check_info();
@@ -2023,6 +2277,31 @@ module demod_tb;
     write_register(THRESH + 13'd60, threshold);
     check_register(cut_word, shadow_of(cut_word));
 
+    // BASELINE WRITE STILL OPEN
+    // A baseline write whose edge C comes ten cycles before a receiver's first result beat waits while the
+    // close reads the baselines, so the clk side can still hold it at the seventh pclk edge after a presetn
+    // pulse. The first transfer, a register read answered at C + 3, must then start after that edge and return
+    // its own data.
+    open_late = 0;
+    attempts  = 0;
+    while (open_late == 0 && attempts < 6) begin
+      aim_before_close(10);
+      pclk_pulse_during(cut_word, 30.0 + 1.0 * (attempts % 3));
+      attempts++;
+      apb_phases(1'b0, THRESH + 13'd56, 32'h0, data, error, completed);
+      check_presetn_start(THRESH + 13'd56);
+      check_presetn_irq();
+      if (error || data !== shadow_of(THRESH + 13'd56))
+        fail($sformatf("first read after presetn of %h gave %h (pslverr %b), expected %h", THRESH + 13'd56, data,
+                       error, shadow_of(THRESH + 13'd56)));
+      if (apb_done_ps > completion_edge(clk_after(clk_after(pclk_after(presetn_rise_ps, 7), 2), ANSWER_REGISTER - 1)))
+        open_late++;
+    end
+    if (cut_word < BASELINE || open_late == 0)
+      fail("no first transfer after presetn waited for a baseline write that the clk side still held");
+    else
+      $display("first transfer after pulse %0d started after the seventh pclk edge, behind a baseline write", attempts);
+
     // SHORT PULSES UNTIL THE LAST WINDOW
     // A baseline write waits while a close reads the baseline memory, so the clk side can still hold
     // the cut write when the pclk side is ready again. Each pulse comes 30 to 32 ns into the access
@@ -2038,8 +2317,8 @@ module demod_tb;
                        pulses, probe_word, data, error, shadow_of(probe_word)));
       pulses++;
     end
-    $display("%0d presetn pulses, first transfers at least %0d pclk cycles after their earliest edge", pulses,
-             presetn_margin);
+    $display("%0d presetn pulses, first transfers %0d to %0d pclk cycles after their earliest edge", pulses,
+             presetn_margin, presetn_widest);
     check_register(cut_word, shadow_of(cut_word));
 
     // BIT AND ENABLE KEPT
@@ -2223,6 +2502,7 @@ module demod_tb;
     irq_write(IRQ_ENABLE, 32'h3E, 1'b1);
     irq_write(STATUS, 32'h1 << STROBE_IN_FRAME, 1'b0);
     check_status_register(32'h1 << FRAME_ACTIVE);
+    check_short_pulse();
     irq_write(IRQ_ENABLE, 32'h0, 1'b0);
     write_register(DROPS, 32'hFFFF_FFFF);
     check_register(DROPS, 32'h0);
@@ -2261,10 +2541,90 @@ module demod_tb;
     check_sample_overrun();
   endtask
 
+  // A frame sent without gaps. Its third block starts arriving while its first is still being processed, so
+  // the edge that takes that block's first beat is returned.
+  task automatic overrun_frame(input int vectors, output longint overrun_ps);
+    @(negedge clk);
+    for (int beat = 0; beat < 4 * vectors; beat++) begin
+      smp_valid = 1'b1;
+      smp_frame = beat == 0;
+      smp_data  = {4{10'(beat * 37)}};
+      if (beat == 2 * 4 * 32)
+        overrun_ps = clk_after(now_ps(), 1);
+      @(negedge clk);
+    end
+    smp_valid = 1'b0;
+    smp_frame = 1'b0;
+    smp_data  = '0;
+    frames_started++;
+  endtask
+
+  // CLEAR ONE EDGE AFTER AN EVENT
+  // A strobe inside the frame sets STROBE_IN_FRAME at edge B + 3, and a clear of every bit whose edge C is
+  // B + 1 is answered at B + 4 while the frame runs, so the bit is set for one clk cycle. irq may not show it,
+  // or show it for one pclk cycle from the second pclk edge after B + 3, and is low once the clear has
+  // completed. The strobe goes on the beat of the next vector whose edge B suits a pclk edge.
+  task automatic check_short_pulse();
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    bit          shown = 1'b0;
+    longint      seen;
+    longint      beat;
+    longint      chosen;
+    longint      start;
+    longint      set_edge;
+    int          changes;
+
+    for (int attempt = 0; attempt < 8 && !shown; attempt++) begin
+      seen = vector_ps;
+      wait (vector_ps != seen);
+      start = -1;
+      for (int index = 0; index < 4 && start < 0; index++) begin
+        beat = vector_ps + longint'(VECTOR_CYCLES + index) * clk_step;
+        for (longint edge_s = pclk_after(now_ps(), 3); clk_after(edge_s, 2) <= beat + clk_step; edge_s += pclk_step)
+          if (clk_after(edge_s, 2) == beat + clk_step && edge_s >= apb_start_ps) begin
+            start  = edge_s;
+            chosen = beat;
+          end
+      end
+      if (start < 0)
+        continue;
+      strobe_at_ps = chosen;
+      changes      = irq_changes;
+      wait_pclk_fall(start - pclk_step - pclk_step / 2);
+      apb_phases(1'b1, STATUS, 32'hFFFF_FFFF, data, error, completed);
+      if (strobe_at_ps >= 0 || strobe_ps != chosen) begin
+        strobe_at_ps = -1;
+        continue;
+      end
+      shown    = 1'b1;
+      set_edge = chosen + STATUS_EDGES * clk_step;
+      if (error || apb_done_ps != completion_edge(clk_after(chosen + clk_step, 3)))
+        fail($sformatf("clear of every bit one edge after a strobe's STROBE_IN_FRAME edge completed off its edge (pslverr %b)",
+                       error));
+      else if (irq_at_done !== 1'b0 || irq !== 1'b0)
+        fail("irq high after a clear of every bit one edge after STROBE_IN_FRAME was set");
+      else if (irq_changes == changes)
+        $display("STROBE_IN_FRAME set and cleared one edge later: irq did not move");
+      else if (irq_changes != changes + 2 || irq_rise_ps != pclk_after(set_edge, 2) || irq_fall_ps != irq_rise_ps + pclk_step)
+        fail($sformatf("STROBE_IN_FRAME set and cleared one edge later: irq moved %0d times, high from %0d to %0d ps after the second pclk edge after the set",
+                       irq_changes - changes, irq_rise_ps - pclk_after(set_edge, 2), irq_fall_ps - pclk_after(set_edge, 2)));
+      else
+        $display("STROBE_IN_FRAME set and cleared one edge later: irq high for one pclk cycle");
+    end
+    if (!shown)
+      fail("no strobe was placed one edge before a clear of every bit");
+    check_status_register(32'h1 << FRAME_ACTIVE);
+  endtask
+
   task automatic check_sample_overrun();
     logic [31:0] ended;
     logic [31:0] status;
     int          vectors = 32 * (config_field(0, 3) + 1) * (config_field(4, 4) + 1);
+    int          changes;
+    longint      overrun_ps;
+    longint      expected;
 
     if (vectors < 96) begin
       fail($sformatf("case %s has frames of %0d vectors, the overrun needs three blocks", case_name, vectors));
@@ -2274,22 +2634,18 @@ module demod_tb;
     check_status_register(32'h0);
     irq_write(IRQ_ENABLE, 32'h1 << SAMPLE_OVERRUN, 1'b0);
     ignore_results = 1'b1;
-    @(negedge clk);
-    for (int beat = 0; beat < 4 * vectors; beat++) begin
-      smp_valid = 1'b1;
-      smp_frame = beat == 0;
-      smp_data  = {4{10'(beat * 37)}};
-      @(negedge clk);
-    end
-    smp_valid = 1'b0;
-    smp_frame = 1'b0;
-    smp_data  = '0;
-    frames_started++;
+    changes = irq_changes;
+    overrun_frame(vectors, overrun_ps);
 
-    // The overrun is set while the blocks arrive, long before the frame ends.
+    // The overrun is set while the blocks arrive, long before the frame ends, at the third clk edge after the
+    // edge that takes the overrunning block's first beat.
     repeat (3) @(negedge pclk);
     if (irq !== 1'b1)
       fail("irq low after a frame overran the sample buffer with SAMPLE_OVERRUN enabled");
+    expected = pclk_after(overrun_ps + STATUS_EDGES * clk_step, 2);
+    if (irq_changes != changes + 1 || irq_rise_ps != expected)
+      fail($sformatf("irq moved %0d times after an overrun, rose %0d pclk edges from the second pclk edge after its edge",
+                     irq_changes - changes, (irq_rise_ps - expected) / pclk_step));
     wait_frames_ended();
     repeat (100) @(posedge clk);
     ignore_results = 1'b0;
@@ -2305,15 +2661,37 @@ module demod_tb;
     irq_write(STATUS, 32'h1 << SAMPLE_OVERRUN, 1'b0);
     check_status_register(32'h0);
     irq_write(IRQ_ENABLE, 32'h0, 1'b0);
+
+    // WITHOUT ITS ENABLE
+    // A second overrun with two other enables set, neither of which this frame sets, leaves irq low.
+    irq_write(IRQ_ENABLE, (32'h1 << STROBE_IN_FRAME) | (32'h1 << HOP_BLOCKED), 1'b0);
+    ignore_results = 1'b1;
+    changes = irq_changes;
+    overrun_frame(vectors, overrun_ps);
+    wait_frames_ended();
+    repeat (100) @(posedge clk);
+    ignore_results = 1'b0;
+    if (irq !== 1'b0 || irq_changes != changes)
+      fail("irq moved when SAMPLE_OVERRUN was set with its enable off");
+    read_register(STATUS, status);
+    check_status(status, 32'h1 << SAMPLE_OVERRUN, "STATUS after an overrun with its enable off");
+    check_register(FRAMES, ended + 32'h2);
+    irq_write(STATUS, 32'h1 << SAMPLE_OVERRUN, 1'b0);
+    irq_write(IRQ_ENABLE, 32'h0, 1'b0);
+    check_status_register(32'h0);
   endtask
 
-  // The injected strobe sets STROBE_IN_FRAME at the edge that takes it or soon after, and irq follows at the
-  // second pclk edge after that.
+  // The injected strobe sets STROBE_IN_FRAME at the third clk edge after the edge that takes it, and irq
+  // follows at the second pclk edge after that.
   task automatic check_strobe_irq();
     longint earliest = pclk_after(strobe_ps, 2);
+    longint expected = pclk_after(strobe_ps + STATUS_EDGES * clk_step, 2);
     if (irq !== 1'b1 || irq_rise_ps < earliest || irq_rise_ps > earliest + 2 * pclk_step)
       fail($sformatf("irq %b, rose %0d ps after the injected strobe, expected from the second pclk edge after it",
                      irq, irq_rise_ps - strobe_ps));
+    else if (irq_rise_ps != expected)
+      fail($sformatf("irq rose %0d pclk edges from the second pclk edge after the strobe's STROBE_IN_FRAME edge",
+                     (irq_rise_ps - expected) / pclk_step));
     else
       $display("irq rose %0d pclk edges after the injected strobe", (irq_rise_ps - earliest) / pclk_step + 2);
   endtask
@@ -2530,7 +2908,8 @@ module demod_tb;
         run_apb_rules();
       else if (test_name == "hop_edge")
         run_hop_edge();
-      else if (test_name inside {"workload", "long", "saturate", "hop", "twice", "worst_schedule"})
+      else if (test_name inside {"workload", "long", "saturate", "hop", "twice", "worst_schedule", "reschedule",
+                                 "one_slot"})
         run_case();
       else
         fail($sformatf("unknown test %s", test_name));
