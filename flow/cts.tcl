@@ -328,7 +328,7 @@ detailed_placement
 global_connect
 
 # SPARE CLOCK GATES
-# Each spare gate takes the nearest leaf of its clock's tree, through buffers and the group gates, a net that
+# Each spare gate takes a near leaf of its clock's tree, through buffers and the group gates, a net that
 # drives only registers, with room for one more load under the fanout limit. A leaf behind a group gate
 # toggles only while its group's enable passes, which is cheaper than a leaf of the engine clock, and a fix
 # that uses the cluster moves the gate to the leaf it needs.
@@ -359,30 +359,66 @@ proc register_leaves {net} {
     return $leaves
 }
 
+# The leaf must keep its slew at the plan's limit with the gate and its wire on it. A gate that no nearby
+# leaf can take gets a buffer of its own at the nearest one.
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+    }
+    return $worst
+}
+
 foreach {pin net} $spare_gates {
     lassign [iterm_center $pin] pin_x pin_y
-    set best ""
+    set inst [$pin getInst]
+    set candidates {}
     foreach candidate [register_leaves $net] {
         set loads 0
+        set nearest ""
         foreach iterm [$candidate getITerms] {
             if {[$iterm getIoType] eq "INPUT"} { incr loads }
-        }
-        if {$loads >= $clock_cluster_size} continue
-        foreach iterm [$candidate getITerms] {
             lassign [iterm_center $iterm] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < [lindex $best 1]} {
-                set best [list $candidate $distance]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $x $y]
             }
         }
+        if {$loads < $clock_cluster_size} {
+            lappend candidates [list $candidate {*}$nearest]
+        }
     }
-    if {$best eq ""} {
-        error "no leaf of [$net getName] has room for [[$pin getInst] getName]"
+    if {![llength $candidates]} {
+        error "no leaf of [$net getName] has room for [$inst getName]"
     }
-    $pin connect [lindex $best 0]
-    [$pin getInst] setDoNotTouch 1
-    puts [format "%s on %s, %.1f um away" [[$pin getInst] getName] [[lindex $best 0] getName] [microns [lindex $best 1]]]
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 [expr {$spare_leaf_tries - 1}]]
+    set taken ""
+    foreach candidate $candidates {
+        lassign $candidate leaf distance
+        move_input $pin $leaf
+        estimate_parasitics -placement
+        set slew [leaf_slew $leaf]
+        if {$slew <= $clock_max_slew} {
+            set taken [format "%s, %.1f um away, slew %.3f ns" [$leaf getName] [microns $distance] $slew]
+            break
+        }
+    }
+    if {$taken eq ""} {
+        lassign [lindex $candidates 0] leaf distance x y
+        move_input $pin $leaf
+        set buffer [insert_buffer -buffer_cell $idle_leaf_buffer -load_pins [list [sta_pin $pin]] \
+            -location [list [microns $x] [microns $y]] -buffer_name clkplan_[$inst getName]_buf \
+            -net_name clkplan_[$inst getName]_net]
+        estimate_parasitics -placement
+        set taken [format "%s through its own buffer, %.1f um away, slew %.3f ns" [$leaf getName] \
+            [microns $distance] [leaf_slew $leaf]]
+    }
+    $inst setDoNotTouch 1
+    puts "[$inst getName] on $taken"
 }
+detailed_placement
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again on the tree.

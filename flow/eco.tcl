@@ -73,11 +73,11 @@ report_worst_slack -min >> $eco_report
 # REPAIR ROUNDS
 # Hold is repaired only here, on the extracted wires. The sign-off reads hold at the fast corner a few
 # picoseconds above this repair, and the margin keeps every end at release 1.0's 0.076 ns or more. It reads
-# setup 0.1 to 0.2 ns better than this repair, and the setup margin keeps the slow corner above release
-# 1.2's +0.449 ns. Routing the repaired nets moves their parasitics, so each round reads the new routes
+# setup 0.1 to 0.2 ns better than this repair, and the setup margin keeps the slow corner above the +0.50 ns
+# that release 1.4 holds. Routing the repaired nets moves their parasitics, so each round reads the new routes
 # again, and another round follows while setup misses, hold stays below the aim or an SRAM clock pin lies
 # near the edge of its window.
-set eco_setup_margin 0.35
+set eco_setup_margin 0.40
 set eco_hold_margin 0.1
 set eco_hold_aim 0.09
 set eco_rounds 3

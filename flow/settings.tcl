@@ -112,6 +112,7 @@ set spare_sample 2000                   ;# uncovered cells counted for each plac
 set spare_cluster_width 48.0            ;# um of a row that one cluster takes
 set spare_area_limit 0.02               ;# of the cell area
 set spare_tie_fanout 8                  ;# the kit's fanout limit
+set spare_leaf_tries 12                 ;# nearest clock leaves tried for a spare gate
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 
@@ -121,7 +122,7 @@ set clock_max_slew 0.15                 ;# ns at register pins, slow corner
 set idle_chain_buffer sg13g2_buf_1      ;# free-running clk and pclk trees
 set idle_leaf_buffer sg13g2_buf_2
 set clock_cluster_size 8                ;# the kit's fanout limit, clock nets included
-set clock_cluster_diameter 100.0       ;# um
+set clock_cluster_diameter 150.0       ;# um; 100 um gave the workload 0.2 mW more clock power (record 20)
 set clock_max_skew 0.15                 ;# ns, within the port registers' share of the period
 
 # CLOCK PLAN

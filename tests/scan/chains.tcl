@@ -6,9 +6,10 @@ close $file
 
 # INSTANCES
 # Every cell instance is one statement of the flat netlist. Its output pins Q, Q_N, X and Y name the net
-# that it drives.
+# that it drives. Spare flip-flops stand off the chains, with their scan pins tied, and are counted apart.
 set drivers [dict create]
 set scan_cells {}
+set spare_cells {}
 foreach statement [split $text ";"] {
     if {![regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$} $statement -> master name body]} continue
     if {$master eq "module"} continue
@@ -23,7 +24,9 @@ foreach statement [split $text ";"] {
             dict set drivers [dict get $pins $output] [list $name $output]
         }
     }
-    if {[dict exists $pins SCD]} {
+    if {[dict exists $pins SCD] && [string match spare_* $name]} {
+        lappend spare_cells $name
+    } elseif {[dict exists $pins SCD]} {
         lappend scan_cells $name
     }
 }
@@ -86,7 +89,7 @@ while {[dict exists $drivers "scan_out\[$chain\]"]} {
 }
 
 # Scan cells that no chain reaches are left to the simulation, which fails on them.
-puts "$chain chains, $chained of [llength $scan_cells] scan cells chained"
+puts "$chain chains, $chained of [llength $scan_cells] scan cells chained, [llength $spare_cells] spare scan cells off the chains"
 
 if {$chain == 0 || $faults} {
     puts "the chains cannot be traced"
