@@ -214,7 +214,8 @@ repair's hold cells.
    * - Logic cells (synthesis), registers
      - 40,183, 8,149
      - 40,160, 8,149
-   * - Cell area, utilization
+   * - Cell area (final database), utilization (placed database, as the
+       floorplan check reads it)
      - 958,520 um², 46.7%
      - 934,035 um², 46.7%
    * - Setup, func, slow / typical / fast

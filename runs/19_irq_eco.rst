@@ -143,13 +143,14 @@ frozen, rebuilt and levels not applicable; its six planted faults all caught).
 The lock check has no reference in a clean clone; in the working checkout
 ``signoff run`` with ``--only lock`` passed for both configurations. The
 project's checks on release 1.3's block passed as at its release: floorplan and
-scan targets (6 passed, utilization 46.7%), the scan shift of all eight chains
+scan targets (6 passed, utilization 46.7% on the placed database,
+``8_placed``), the scan shift of all eight chains
 (8,149 flops), the four-state run, power (0.1867 mW idle, 22.27 mW at full
 load), every bench run at 30 bins (141 cycles a vector), the clock report, the
 census (16 hold cells on SRAM inputs) and the pins (the 228 of release 1.2
 equal). The project's checks on the ECO'd block ran in the clone's copy (``make
 eco-checks``) and all passed: floorplan and scan targets (6 passed, utilization
-47.8%), the scan shift of all eight chains (chain 4 now 1,160 flops, chain 7
+47.8% on the ECO'd routed database, ``13_irq``), the scan shift of all eight chains (chain 4 now 1,160 flops, chain 7
 91), the four-state run, power (0.1895 mW idle, 22.29 mW at full load, 0.85%),
 every bench run at 30 bins (141 cycles a vector), the clock plan (every SRAM
 within 0.056 ns of its plan, ``pclk`` spread 0.078 ns, free-running registers
@@ -186,7 +187,9 @@ for both blocks (22.27 and 22.29 mW) and failed with the bar set to 22.20 mW.
    * - Workload power (``power_mw``)
      - 11.729 mW
      - 11.755 mW
-   * - Cell area; utilization
+   * - Cell area; utilization, routed database (release 1.3: the final
+       database, whose cells give 47.8%; its floorplan check reads the placed
+       database, 46.7%)
      - 934,035 um²; 47.8%
      - 935,303 um²; 47.8%
    * - Registers; synthesized cells
