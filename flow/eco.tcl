@@ -94,6 +94,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # from trimming to and fro.
     set retuned [retune_sram_clocks [expr {$round == 1 ? $plan_tolerance : $sram_retune_limit}]]
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+
+    # The first round also gives the slack above the margin back to power. Setup repair here added some 800
+    # buffers in a trial layout, and recovery then resized 1,100 cells down, for 0.044 mW less in the
+    # workload (record 20).
+    if {$round == 1} {
+        repair_timing -recover_power 100 -setup_margin $eco_setup_margin
+    }
     repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 
     # Cells that kept their master stay where they are, so that only the changed cells and their nets are
