@@ -81,6 +81,7 @@ set eco_setup_margin 0.40
 set eco_hold_margin 0.1
 set eco_hold_aim 0.09
 set eco_rounds 3
+set eco_slew_margin 10                  ;# percent of each slew and capacitance limit kept in hand
 set sram_retune_limit 0.08              ;# ns from the plan past which a later round trims an SRAM clock again
 set block [ord::get_db_block]
 remove_fillers
@@ -102,6 +103,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         repair_timing -recover_power 100 -setup_margin $eco_setup_margin
     }
     repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
+
+    # Slew, capacitance and fanout on the extracted wires, with a margin, because an SRAM pin's slew limit
+    # is tight: the sign-off read 0.5964 ns on the sample buffer's A_MEN against its 0.5952 ns.
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
     # Cells that kept their master stay where they are, so that only the changed cells and their nets are
     # routed again.
