@@ -784,7 +784,11 @@ taken off the clock before the tree is built, since 104 flip-flops scattered
 over the core gave the engine tree one more level and the registers 0.18 ns
 more latency in a trial. Each gate is then hung on the nearest leaf of its
 clock's tree, through the group gates, whose loads are registers only and
-number fewer than eight. Its enable cannot be tied
+number fewer than eight, and whose slew stays within the tree's 0.15 ns at
+the slow corner with the gate and its wire on it. A gate that none of the
+twelve nearest leaves can take gets a buffer of its own at the nearest one
+(five gates in the release layout, whose clusters lie up to 307 um from a
+leaf with room). Its enable cannot be tied
 either, since the timer then reads the gated clock as a constant and the
 flip-flops as unclocked again. ``flop_0`` has its reset tied low, so its
 output is 0 for good, and drives the gate's ``GATE`` pin. The gate stays
@@ -891,10 +895,10 @@ of rows 48 um wide, four rows high, at the free place nearest its anchor that
 no macro, halo or hard blockage touches. A cluster inside a lane's placement
 region joins the region's group, so that legalization keeps it there.
 
-With the trial placement of release 2.0 this gives 14 unit clusters and 13
-more, 27 in all, with 1,161 cells and 16,950 um², 1.8% of the cell area. The
-farthest row point is 365 um from a cluster on the placed block. The limit is
-2% of the cell area.
+In release 2.0 this gives 14 unit clusters and 13 more, 27 in all, with
+1,161 cells and 16,950 um², 1.8% of the cell area (the limit is 2%). The
+farthest row point is 363 um from a cluster at global placement and 365 um on
+the placed block.
 
 Against release 1.4's ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
