@@ -334,3 +334,96 @@ clocks before the tree).
      -
      - 0
      - 935,303
+   * - 20_base, A: folded sources, no spare cells
+     - 667c6ed
+     - routed repair; sign-off slack and power
+     - +0.563
+     - 0
+     - +0.105
+     -
+     -
+     -
+   * - 20_base, D: spare gates on the nearest register leaf
+     - 7dcd7e3
+     - whole sign-off on a clone, clock slew missed at 7 pins
+     - +0.484
+     - 0
+     - +0.112
+     -
+     - 0
+     - 948,167
+   * - 20_base, G: repair slew 0.8 ns, routed repair margin 0.50 ns
+     - working tree (before 95f81ca)
+     - routed repair; sign-off slack, clocks, power
+     - +0.715
+     - 0
+     - +0.111
+     -
+     -
+     - about 972,000
+   * - 20_base, H: repair slew 1.0 ns, margin 0.40 ns
+     - working tree (before 95f81ca)
+     - routed repair; sign-off slack, clocks, power
+     - +0.601
+     - 0
+     - +0.115
+     -
+     -
+     - about 958,200
+   * - 20_base, I3: leaf clusters 150 um, an inert slew limit
+     - working tree (before 95f81ca)
+     - routed repair; sign-off slack, clocks, power
+     - +0.566
+     - 0
+     - +0.110
+     -
+     -
+     - about 947,200
+   * - 20_base, K: leaf clusters 150 um, margin 0.40 ns
+     - 12860c1
+     - routed repair; sign-off slack, clocks, power
+     - +0.553
+     - 0
+     - +0.109
+     -
+     -
+     - 956,579
+   * - 20_base, J: power recovery after the routed repair
+     - d65c8ca
+     - routed repair; sign-off slack, clocks, power
+     - +0.597
+     - 0
+     - +0.112
+     -
+     -
+     - 953,761
+   * - 20_base, L: slew and capacitance repaired on the routed wires
+     - 760c13c
+     - routed repair; sign-off electrical, slack, clocks, power
+     - +0.598
+     - 0
+     - +0.112
+     -
+     -
+     - about 953,850
+   * - 20_base, first release run (layout J)
+     - 7e986e7
+     - make signoff, clean checkout, release bars; electrical failed on one
+       SRAM pin's slew, stopped
+     - +0.597
+     - 0
+     - +0.112
+     -
+     -
+     -
+   * - 20_base, release run
+     - ab1824f (tag v2.0)
+     - make signoff, clean checkout, release bars; SIGNOFF FAIL on the
+       workload power goal (open), the power check's fault and the record
+     - +0.598
+     - 0
+     - +0.112
+     -
+     - 0
+     - 953,854
+
