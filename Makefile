@@ -18,7 +18,7 @@ SHELL := bash
 
 include tools/flow.mk
 
-.PHONY: synth floorplan global place cts global_route route gds picture pictures clock_report clock-check census sram-paths check \
+.PHONY: synth floorplan global place cts global_route route gds picture pictures clock_report clock-check census sram-paths clock-levels check \
 	equiv equiv-final ci-flow \
 	signoff-early ci ci-signoff signoff clean FORCE
 
@@ -166,6 +166,12 @@ STAGE ?= 11_route
 sram-paths: $(LAYOUT)/$(STAGE).odb flow/sram_paths.tcl
 	$(call logged,SRAM_PATHS_STAGE=$(STAGE) $(call lay_out,flow/sram_paths.tcl),sram_paths)
 	@cat $(REPORTS)/sram_paths_$(STAGE).rpt
+
+# The clock trees level by level, on the routed repair's stage unless LEVELS_STAGE names another.
+LEVELS_STAGE ?= 12_eco
+clock-levels: $(LAYOUT)/$(LEVELS_STAGE).odb flow/clock_levels.tcl
+	$(call logged,LEVELS_STAGE=$(LEVELS_STAGE) $(call lay_out,flow/clock_levels.tcl),clock_levels)
+	@grep -A3 '^CLK SINKS' $(REPORTS)/clock_levels_$(LEVELS_STAGE).rpt
 
 # Cells that the layout steps put in, by class and stage, with the hold cells by the endpoint they pad.
 census: $(REPORTS)/census.rpt
