@@ -28,9 +28,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# GROUP GATES
+# The group gates keep their placed places while the tree is built. Moved next to their registers, they put
+# the distance from the root gate into the tree above them, which runs in every engine cycle.
+set group_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *gcp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend group_gates $inst
+    }
+}
+
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
+foreach inst $group_gates {
+    $inst setPlacementStatus PLACED
+}
 
 # IDLE CLOCK TREES
 # The free-running part of clk and the pclk tree toggle in idle. The tree builder pads the free-running loads

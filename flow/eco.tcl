@@ -10,6 +10,11 @@ open_stage 11_route built
 source [file join [file dirname [info script]] clock_plan.tcl]
 proc update_parasitics {} {}
 
+# On the routed wires a chain buffer moves a pin by 0.095 to 0.103 ns, not the 0.086 ns of the estimates, and
+# rounding to the nearest count left four pins late of their plan, past the hold bounds of their inputs
+# (record 21). The count is taken for the routed delay, aimed the plan's tolerance early.
+set routed_chain_delay 0.10
+
 proc retune_sram_clocks {tolerance} {
     set touched {}
     set mean [register_mean clk]
@@ -20,7 +25,7 @@ proc retune_sram_clocks {tolerance} {
         set error [expr {[slow_arrival [sta_pin $pin] clk] - $target}]
         set steps 0
         if {abs($error) > $tolerance} {
-            set steps [expr {-round($error / $::chain_buffer_delay)}]
+            set steps [expr {-round(($error + $::plan_tolerance) / $::routed_chain_delay)}]
         }
         # the chain buffers ahead of the repeater, nearest first
         set chain {}
@@ -71,15 +76,15 @@ report_worst_slack -max > $eco_report
 report_worst_slack -min >> $eco_report
 
 # REPAIR ROUNDS
-# Hold is repaired only here, on the extracted wires. The sign-off reads hold at the fast corner a few
-# picoseconds above this repair, and the margin keeps every end at release 1.0's 0.076 ns or more. It reads
-# setup 0.1 to 0.2 ns better than this repair, and the setup margin keeps the slow corner above the +0.50 ns
-# that release 1.4 holds. Routing the repaired nets moves their parasitics, so each round reads the new routes
-# again, and another round follows while setup misses, hold stays below the aim or an SRAM clock pin lies
-# near the edge of its window.
-set eco_setup_margin 0.40
-set eco_hold_margin 0.1
-set eco_hold_aim 0.09
+# Hold is repaired only here, on the extracted wires. The sign-off reads hold at the fast corner up to 0.014 ns
+# below this repair, so the aim of 0.10 ns keeps every end above release 1.0's 0.076 ns. It reads setup 0 to
+# 0.18 ns above this repair (0.05 ns at most ends), from its own extraction's 2% less wire capacitance, so the
+# setup margin is the +0.50 ns that the slow corner must hold. Routing the repaired nets moves their
+# parasitics, so each round reads the new routes again, and another round follows while setup misses, hold
+# stays below the aim or an SRAM clock pin lies near the edge of its window.
+set eco_setup_margin 0.50
+set eco_hold_margin 0.11
+set eco_hold_aim 0.10
 set eco_rounds 3
 set eco_slew_margin 10                  ;# percent of each slew and capacitance limit kept in hand
 set sram_retune_limit 0.08              ;# ns from the plan past which a later round trims an SRAM clock again

@@ -12,8 +12,11 @@ set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # The platform's technology LEF names the via rules that the sign-off reads the DEF with.
 set tech_lef $kit_platform/lef/sg13g2_tech.lef
 set cell_lef $kit_platform/lef/sg13g2_stdcell.lef
-set cell_lib $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set fast_cell_lib $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# The cell views are the platform's, which the sign-off times with. The kit's own views (revision 0.1.4) give
+# every input pin a capacitance range, and the timer loads late edges with its upper end, so the routed block
+# read setup about 0.2 ns worse than the sign-off on the same layout.
+set cell_lib $kit_platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set fast_cell_lib $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}   ;# Liberty name endings of the SRAM views
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set site CoreSite
