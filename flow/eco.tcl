@@ -78,11 +78,13 @@ report_worst_slack -min >> $eco_report
 # REPAIR ROUNDS
 # Hold is repaired only here, on the extracted wires. The sign-off reads hold at the fast corner up to 0.014 ns
 # below this repair, so the aim of 0.10 ns keeps every end above release 1.0's 0.076 ns. It reads setup 0 to
-# 0.18 ns above this repair (0.05 ns at most ends), from its own extraction's 2% less wire capacitance, so the
-# setup margin is the +0.50 ns that the slow corner must hold. Routing the repaired nets moves their
-# parasitics, so each round reads the new routes again, and another round follows while setup misses, hold
-# stays below the aim or an SRAM clock pin lies near the edge of its window.
-set eco_setup_margin 0.50
+# 0.18 ns above this repair (0.05 ns at most ends), from its own extraction's 2% less wire capacitance, so
+# the repair itself must hold the +0.50 ns that the slow corner needs. Routing the repaired nets took up to
+# 0.013 ns of it again, so the margin is 0.02 ns above. Each round reads the new routes again, and another
+# round follows while setup stays below +0.50 ns, hold below the aim or an SRAM clock pin near the edge of
+# its window.
+set eco_setup_margin 0.52
+set eco_setup_floor 0.50
 set eco_hold_margin 0.11
 set eco_hold_aim 0.10
 set eco_rounds 3
@@ -163,7 +165,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set hold [worst_slack -min]
     puts [format "round %d: setup %.3f ns, hold %.3f ns, SRAM clocks within %.3f ns of the plan" $round $setup $hold \
         [sram_clock_error]]
-    if {$setup >= 0 && $hold >= $eco_hold_aim && [sram_clock_error] <= $sram_retune_limit} {
+    if {$setup >= $eco_setup_floor && $hold >= $eco_hold_aim && [sram_clock_error] <= $sram_retune_limit} {
         break
     }
 }

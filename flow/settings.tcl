@@ -107,6 +107,17 @@ set spare_units {
     engine   {u_engine_ctrl.* u_bank_ctrl.*}       1  clk
     result   {u_result_out.*}                      1  clk
 }
+# Cluster centres in um, as release 2.0 placed them. A metal-only fix on this base is planned with these
+# places, so each cluster keeps its own. A cluster missing here is placed by its unit's registers or for reach.
+set spare_places {
+    apb      {334.56 837.27}     csr0     {785.28 901.53}     csr1     {1133.28 863.73}    lane0    {442.56 1101.87}
+    lane1    {966.24 1101.87}    lane2    {1370.88 1098.09}   lane3    {1846.56 1098.09}   regfile0 {1122.72 376.11}
+    regfile1 {1620.00 395.01}    close    {745.44 553.77}     hop      {618.72 916.65}     sample   {1589.28 788.13}
+    engine   {1357.92 716.31}    result   {218.88 429.03}     fill0    {2057.28 224.91}    fill1    {2132.16 618.03}
+    fill2    {569.28 168.21}     fill3    {107.52 1011.15}    fill4    {2117.28 980.91}    fill5    {1742.40 149.31}
+    fill6    {1607.52 1237.95}   fill7    {1162.08 1283.31}   fill8    {65.28 236.25}      fill9    {692.16 1222.83}
+    fill10   {1214.40 168.21}    fill11   {65.28 584.01}      fill12   {887.52 224.91}
+}
 set spare_reach 375.0                   ;# um, Manhattan, from any logic cell to the nearest cluster
 set spare_reach_margin 10.0             ;# um kept at global placement for legalization to move a cluster
 set spare_grid 15.0                     ;# um between the row points that the reach is measured at

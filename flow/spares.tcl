@@ -99,6 +99,15 @@ proc settle {anchor} {
     error "spares: no free rows near [microns $ax] [microns $ay] um"
 }
 
+# A cluster with a kept place settles there, a little above its centre, so that it takes the same rows.
+proc kept_box {name anchor} {
+    if {[dict exists $::spare_places $name]} {
+        lassign [dict get $::spare_places $name] x y
+        set anchor [list [dbu $x] [dbu [expr {$y + 0.1}]]]
+    }
+    return [settle $anchor]
+}
+
 # UNIT REGISTERS
 # Each unit is found by the names of its registers, which synthesis keeps. A unit with two clusters is split
 # at the median of its registers along its wider side.
@@ -146,7 +155,7 @@ foreach {unit patterns count clock} $spare_units {
     }
     set members [dict get $registers $unit]
     if {$count == 1} {
-        lappend clusters $unit $clock [settle [nearest_member $members [mean_point $members]]]
+        lappend clusters $unit $clock [kept_box $unit [nearest_member $members [mean_point $members]]]
         continue
     }
     set xs [lmap inst $members {lindex [center $inst] 0}]
@@ -159,7 +168,7 @@ foreach {unit patterns count clock} $spare_units {
     for {set part 0} {$part < $count} {incr part} {
         set last [expr {$part == $count - 1 ? "end" : ($part + 1) * $size - 1}]
         set group [lrange $sorted [expr {$part * $size}] $last]
-        lappend clusters $unit$part $clock [settle [nearest_member $group [mean_point $group]]]
+        lappend clusters $unit$part $clock [kept_box $unit$part [nearest_member $group [mean_point $group]]]
     }
 }
 
@@ -186,6 +195,12 @@ foreach {name clock box} $clusters {
     cover [lrange $box 2 3]
 }
 set added 0
+while {[dict exists $spare_places fill$added]} {
+    set box [kept_box fill$added {}]
+    lappend clusters fill$added clk $box
+    incr added
+    cover [lrange $box 2 3]
+}
 while 1 {
     set farthest 0
     set worst 0
