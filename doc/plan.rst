@@ -342,16 +342,23 @@ The clock tree is laid out for the power it draws in each state:
 * Both idle trees are built from the two smallest buffers, and padded with
   ``buf_1`` stages to the arrivals planned below.
 * The rest of the tree uses buffers from ``buf_1`` up, with a slew aim of 0.15
-  ns at the slow corner and leaf clusters of up to 100 um that never take more
+  ns at the slow corner and leaf clusters of up to 150 um that never take more
   sinks than the library's fanout limit of 8, and registers are
   placed in lines by their clock, so that a gated net spans less of the core.
-  Clusters of 60 um (release 1.2) left leaves of about three registers, and
-  100 um took 0.25 mW off the tree in the workload (run record 18).
+  Clusters of 60 um (release 1.2) left leaves of about three registers, 100 um
+  took 0.25 mW off the tree in the workload (run record 18), and 150 um another
+  0.2 mW (run record 20).
 
-With the root gate open, the tree from the root gate to the group gates runs
-in every cycle. It reaches the group gates, eight SRAMs and 207 registers that
-load in nearly every engine cycle or need a late enable. Everything below a
-group gate runs only in the cycles its enable passes.
+With the root gate open, the tree from the root gate to the group gates (the
+trunk) runs in every cycle. It reaches the group gates, eight SRAMs and 207
+registers that load in nearly every engine cycle or need a late enable.
+Everything below a group gate runs only in the cycles its enable passes. The
+group gates therefore keep the places that placement gives them, about 180 um
+from their registers on average, while the tree is built, so that the distance
+from the root gate is wired behind them. Left free, the tree builder moved them
+onto their registers and carried that distance in the trunk, which drew
+0.47 mW more in the workload in the first layout of release 2.0 than in
+release 1.4 (run record 21).
 
 Clock plan
 ~~~~~~~~~~
@@ -494,7 +501,10 @@ hold is met unpadded: its late edge lies past the hold bound of TT0, TT1, TT3
 and SB, and an SRAM there takes hold cells from the routed repair. Each SRAM
 clock pin has a ``buf_4`` repeater of its own, at the pin of the tree net it
 taps that lies nearest the SRAM, and chain buffers (``buf_1``, about 0.086 ns
-each at the slow corner) ahead of it set the arrival. The nets beside the far
+each at the slow corner on the placement's estimates and 0.10 ns on the routed
+wires) ahead of it set the arrival. The routed repair trims each pin with the
+routed figure, aimed 0.03 ns early, because a pin trimmed late of its plan
+lies past its hold bound (run record 21). The nets beside the far
 SRAMs arrive too late for the plan, so SB's repeater stands at a trunk buffer
 beside the root gate, and the four tone tables share one feed wire from the
 root gate to a hub buffer below the middle of their row, with their repeaters
@@ -898,7 +908,13 @@ region joins the region's group, so that legalization keeps it there.
 In release 2.0 this gives 14 unit clusters and 13 more, 27 in all, with
 1,161 cells and 16,950 um², 1.8% of the cell area (the limit is 2%). The
 farthest row point is 363 um from a cluster at global placement and 365 um on
-the placed block.
+the placed block. From release 2.1 on, every cluster keeps its release 2.0
+centre, which the flow's settings list, because a metal-only fix is planned
+with those places. The rules above place only a cluster that the list lacks,
+and the reach is still measured: release 2.1's placement alone would have
+given 26 clusters in other places. On release 2.1's placed block the clusters
+take 1.86% of the cell area, and the farthest row point lies 364.8 um from a
+cluster.
 
 Against release 1.4's ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -426,4 +426,85 @@ clocks before the tree).
      -
      - 0
      - 953,854
-
+   * - 21_causes, release 2.0's flow, placer seeds 2 and 3
+     - 289445c with the seed changed
+     - routed repair; sign-off slack, clocks, power
+     - +0.584, +0.515
+     - 0
+     - +0.113, +0.108
+     -
+     -
+     -
+   * - 21_causes, T1: group gates kept in place while the tree is built
+     - working tree (before 96a5438)
+     - routed repair; sign-off slack, clocks, power
+     - +0.595
+     - 0
+     - +0.113
+     -
+     -
+     -
+   * - 21_causes, T2: T1 with the sign-off's cell views, margin 0.50 ns
+     - working tree (before 96a5438)
+     - routed repair; sign-off slack, clocks, power
+     - +0.583
+     - 0
+     - +0.102
+     -
+     -
+     -
+   * - 21_causes, T4: T2 with the SRAM trim at the routed chain delay
+     - working tree (before 96a5438)
+     - routed repair; sign-off slack, clocks, power
+     - +0.583
+     - 0
+     - +0.099
+     -
+     -
+     -
+   * - 21_causes, T3: T4 with the global-route repair on routed wire values
+     - 96a5438
+     - routed repair; sign-off slack, clocks, power
+     - +0.548
+     - 0
+     - +0.102
+     -
+     -
+     -
+   * - 21_causes, T3 flow, placer seeds 2 and 3
+     - 96a5438 with the seed changed
+     - routed repair; sign-off slack, clocks, power
+     - +0.538, +0.544
+     - 0
+     - +0.109, +0.103
+     -
+     -
+     -
+   * - 21_causes, release flow, placer seeds 2 and 3
+     - c7232ac with the seed changed
+     - routed repair; sign-off slack, clocks, power
+     - +0.554, +0.617
+     - 0
+     - +0.096, +0.108
+     -
+     -
+     -
+   * - 21_causes, sign-off of the candidate with --record
+     - a48d6b5, working tree
+     - whole sign-off; only the pending rows failed, because nothing failed under them
+     - +0.581
+     - 0
+     - +0.104
+     -
+     - 0
+     - 943,858
+   * - 21_causes, release run
+     - d019ce2 (tag v2.1)
+     - make signoff, clean checkout, release bars; SIGNOFF PASS, own checks
+       passed
+     - +0.581
+     - 0
+     - +0.104
+     -
+     - 0
+     - 943,858
