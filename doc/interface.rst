@@ -183,22 +183,23 @@ first one included, and stops collecting after the last of them.
   while the previous frame is still being processed.
 * Clearing ``CTRL.ENABLE`` during a frame does not stop that frame.
 
-The source must send at most one vector in every 144 cycles on average, and
-must not run more than one block ahead of the engine. If a block starts
+Vectors must start at least 144 ``clk`` cycles apart, the ADC rate. If a block starts
 arriving while the block before the previous one is still being processed,
 ``STATUS.SAMPLE_OVERRUN`` is set at the third ``clk`` edge after the edge
 that takes the block's first beat, and the results of that frame are not
 defined.
 
-The engine processes a block in at most 4,448 cycles, 139 cycles a vector,
-for every legal schedule at any ``BINS`` from 24 to 30, so it keeps up with one
-vector in 144 cycles. With eight slots each receiver takes 256 cycles of issue
+The engine processes a block in at most 4,448 cycles, counted from the third
+``clk`` edge after the edge that takes its last beat, or from the end of the
+block before if that is later. That is 139 cycles a vector, for every legal
+schedule at any ``BINS`` from 24 to 30, so it keeps up with one vector in 144
+cycles. With eight slots each receiver takes 256 cycles of issue
 and a stall of at most 22 cycles between receivers (20 at 24 to 26 bins, 21 at
 27). With fewer slots ``S`` a receiver takes at most 32 × ``S`` + 22 cycles,
 except that after a window's last block the read-back for the close, ``2P`` +
 3 cycles, can set the pace when ``S`` is small, up to 2 ``P`` + ``BINS`` + 20
 cycles a receiver (80 at 30 bins). The time from a window's last sample beat
-to its ``res_tlast`` adds the close of the last receiver, about 80 cycles.
+to its ``res_tlast`` adds the close of the last receiver, at most 80 cycles.
 
 With ``res_tready`` high, the first beats of receivers ``r`` and ``r`` + 1 of
 a window therefore leave at least 32 × ``S`` cycles apart, and at most the
@@ -299,18 +300,18 @@ entry that only a window's last beat may take.
   the first dropped beat on, the rest of that window is dropped, except its
   last beat, which is still sent with ``res_tlast`` high (it may take the extra
   entry). The consumer sees a short packet.
-* If the extra entry is still taken when a window's first beat arrives, the
-  whole window is dropped, its last beat included.
-* Each dropped beat adds one to ``DROPS.BEATS``, each window dropped whole adds
-  one to ``DROPS.WINDOWS``, and the first drop sets ``STATUS.RESULT_OVERFLOW``
-  at the ``clk`` edge at which the dropped beat would have been taken with
-  ``res_tready`` high throughout. The stream never stalls the engine, so that
-  edge does not depend on ``res_tready``.
+* If 17 beats are waiting when a window's first beat arrives, the whole window
+  is dropped, its last beat included.
+* Each dropped beat adds one to ``DROPS.BEATS`` and each window dropped whole
+  one to ``DROPS.WINDOWS``, and the first drop sets ``STATUS.RESULT_OVERFLOW``,
+  each at the ``clk`` edge at which the dropped beat (for a window, its first
+  beat) would have been taken with ``res_tready`` high throughout. The stream
+  never stalls the engine, so these edges do not depend on ``res_tready``.
 
-Packet boundaries therefore always mark whole windows, and a packet shorter
-than 16 × ``P`` beats is a damaged window.
+Outside a ``clk`` reset, packet boundaries mark whole windows, and a packet of
+any length other than 16 × ``P`` beats is a damaged window.
 
-A receiver's ``P`` beats are produced in a burst of about ``2P`` cycles, and
+A receiver's ``P`` beats are produced in a burst of at most ``2P`` cycles, and
 bursts start at least 32 × ``S`` cycles apart. No beat is dropped while
 ``res_tready`` is high in at least ``P`` of every 32 × ``S`` consecutive
 cycles. At 24 bins and 6 slots, ``res_tready`` may so stay low for
@@ -342,7 +343,9 @@ If no listen bin is eligible, the tone keeps its frequency and sets
 ``BLOCKED[t]`` and ``STATUS.HOP_BLOCKED``. The hop step decides one tone every
 four ``clk`` cycles and ends at the edge ``F`` at which ``FRAMES`` counts the
 frame (Frame activity), so tone ``t`` is decided at edge ``F`` - 61 + 4 ×
-``t``. A blocked tone sets its bits at that edge, which is the edge at which
+``t``. The hop step ends at edge ``F``, 67 ``clk`` cycles after the edge at
+which the last window's ``res_tlast`` beat would be taken with ``res_tready``
+high throughout. A blocked tone sets its bits at that edge, which is the edge at which
 its ``hop_valid`` beat would have been taken.
 Exemption and eligibility follow the exchanges:
 
@@ -352,13 +355,14 @@ Exemption and eligibility follow the exchanges:
   the next frame.
 * In the hop step of frame ``G``, tone ``t`` is exempt if an exchange of bin
   ``t`` is waiting, or is active from frame ``G`` or a later frame. So a tone is
-  not tested again until a whole frame has measured it at its new frequency.
+  tested again at the earliest in the hop step of the second frame that uses
+  its new frequency.
 * Listen bin ``j`` is eligible if it is scheduled and no exchange of it is
   waiting or active from a frame after ``G``. A listen bin chosen in this hop
   step is waiting, so it is not chosen twice.
 
-The drive sequencer applies each beat at the first frame strobe after the beat,
-as the block does. ``FRAMES`` counts frames whose hop step has ended. Thresholds
+The drive sequencer applies each beat at the first strobe after the beat that
+starts a frame (a strobe inside a frame starts none), as the block does. ``FRAMES`` counts frames whose hop step has ended. Thresholds
 must lie above the largest sum that a touch can give.
 
 Frame activity
@@ -394,6 +398,8 @@ no ``clk`` edge later than the one listed for the latest of these events:
    * - An APB transfer that the ``clk`` side answers, whose ``apb_pready``
        rises at ``pclk`` edge ``R``
      - The fourth ``clk`` edge after ``R``
+   * - A ``hop_valid`` beat taken at edge ``H``
+     - ``H`` + 4
 
 Edges are counted as in Transfer timing. A result beat that waits on the
 stream keeps the gate open, and so does an APB transfer from the edge after
@@ -458,9 +464,10 @@ other work (see Engine clock in idle). While a frame runs, a baseline access
 also waits while a close reads the baselines of one receiver's drive bins, for
 at most 16 ``clk`` cycles, so ``N`` is at most 23. With ``pclk`` at a third of
 the ``clk`` frequency and the engine clock stopped, a register transfer has
-five wait states and a table or baseline transfer seven. The next transfer
-starts three ``pclk`` cycles after the previous one completes at the earliest,
-so an access phase that follows at once gets one more wait state.
+five wait states and a table or baseline transfer seven. The next transfer,
+refused or not, starts three ``pclk`` cycles after the previous one completes
+at the earliest, so an access phase that follows at once gets one more wait
+state.
 
 Register map
 ------------
@@ -549,7 +556,8 @@ Register map
 
 A write of 1 to a status bit in the same cycle as the event that sets it leaves
 it set. A register write takes effect at the edge at which the ``clk`` side
-answers it (edge ``C`` + ``N`` in Transfer timing). A ``DROPS`` clear in the
+answers it (edge ``C`` + ``N`` in Transfer timing). A register read returns
+the value that the register holds after edge ``C`` + ``N`` − 2. A ``DROPS`` clear in the
 cycle of a drop leaves the count at 1.
 ``SCHED`` and ``CONFIG`` fields that are not listed read 0 and are not stored;
 ``SCHED`` keeps the bin fields of invalid lanes.
@@ -586,7 +594,7 @@ takes the beat named and ``F`` the edge at which ``FRAMES`` counts the frame:
      - The edge at which the first dropped beat would have been taken with
        ``res_tready`` high throughout
    * - ``HOP_BLOCKED``
-     - ``F`` - 61 + 4 × ``t``, for the lowest tone ``t`` that the hop step finds
+     - ``F`` - 61 + 4 × ``t``, for each tone ``t`` that the hop step finds
        blocked
    * - ``STROBE_IN_FRAME``
      - ``B`` + 3, for a beat with ``smp_frame`` high inside a frame
@@ -644,10 +652,12 @@ Where requests meet
    * - APB and the hop step on the frequency table
      - ``FREQ`` writes are refused while a frame runs, hop step included; a read
        returns the next table as it stands.
-   * - A ``CONFIG``, ``SCHED``, ``FREQ`` or tone table write and a frame's first
-       beat at about the same time
-     - The order is free: the write is refused, or it takes effect and the
-       frame uses it.
+   * - A ``CTRL``, ``CONFIG``, ``SCHED``, ``FREQ`` or tone-table write and a
+       frame's first beat taken at edge ``B``
+     - A write answered at edge ``B`` + 1 or earlier (``B`` + 5 for a tone
+       table) comes first: it takes effect, the frame uses it, and
+       ``CTRL.ENABLE`` as written decides whether the beat starts a frame. A
+       later one comes after it, and a locked write is then refused.
    * - A ``THRESH`` write during a hop step
      - The order is free for that tone.
    * - A full result FIFO
@@ -672,8 +682,9 @@ Each domain has its own reset. A reset of one domain alone does the following.
   on the stream is not closed. The tone tables and baselines keep their
   contents. While ``rst_n`` is low, and until the ``pclk`` side has seen the
   reset end, every APB transfer completes with ``apb_pslverr`` and has no
-  effect. A transfer that the reset cuts short completes with ``apb_pslverr``
-  and may or may not have taken effect.
+  effect. A transfer is cut short if ``rst_n`` falls before the ``pclk`` edge
+  at which its ``apb_pready`` rises. It completes with ``apb_pslverr`` and may
+  or may not have taken effect.
 
 ``presetn`` alone, in mid-traffic
   A running frame, the stream and the hop step are not disturbed. ``irq`` is
@@ -704,11 +715,17 @@ First access after a reset
        - An access phase that begins earlier
      * - ``rst_n``
        - The third ``pclk`` edge after the fifth ``clk`` edge
-       - Completes at its second edge with ``apb_pslverr`` and has no effect
+       - Completes at its second edge with ``apb_pslverr``, one edge later if
+         it follows another transfer at once, and has no effect
      * - ``presetn``
-       - The seventh ``pclk`` edge, or later while a request that the ``clk``
-         side saw before the reset is still open
+       - The seventh ``pclk`` edge, or, if later, the fourth ``pclk`` edge
+         after edge ``C`` + ``N`` + 1 of a request that the ``clk`` side saw
+         before the reset
        - Waits with ``apb_pready`` low and starts at that edge
+
+  When both resets end close together, an access phase waits as after
+  ``presetn`` and then counts as beginning at the seventh ``pclk`` edge for
+  the ``rst_n`` row.
 
   After ``rst_n`` the sample bus takes no beat until ``CTRL.ENABLE`` has been
   written 1 again. ``presetn`` does not affect the sample bus, the stream or
