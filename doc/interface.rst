@@ -680,11 +680,17 @@ Each domain has its own reset. A reset of one domain alone does the following.
   ``IRQ_ENABLE`` read 0, so ``irq`` falls at the second ``pclk`` edge after
   ``rst_n`` falls and stays low until a bit is enabled and set again. A packet in progress
   on the stream is not closed. The tone tables and baselines keep their
-  contents. While ``rst_n`` is low, and until the ``pclk`` side has seen the
-  reset end, every APB transfer completes with ``apb_pslverr`` and has no
-  effect. A transfer is cut short if ``rst_n`` falls before the ``pclk`` edge
-  at which its ``apb_pready`` rises. It completes with ``apb_pslverr`` and may
-  or may not have taken effect.
+  contents. The ``pclk`` side sees the reset through two flip-flops, from the
+  third ``pclk`` edge after ``rst_n`` falls (edge ``X``). A transfer whose
+  access phase began before edge ``X`` is cut short if its ``apb_pready`` has
+  not risen before that edge. It completes with ``apb_pslverr`` by edge ``X``
+  + 2, at ``X`` + 1 if the slave had started it, and may or may not have taken
+  effect. After a transfer that the slave had started, the slave takes the
+  next access phase at edge ``X`` + 5 at the earliest, and, if the ``clk``
+  side took the request once its reset had ended, only after the ``clk`` side
+  has finished it, as after ``presetn``. From edge ``X``, and
+  until the ``pclk`` side has seen the reset end, every other APB transfer
+  completes with ``apb_pslverr`` and has no effect.
 
 ``presetn`` alone, in mid-traffic
   A running frame, the stream and the hop step are not disturbed. ``irq`` is
@@ -714,9 +720,12 @@ First access after a reset
        - First transfer started at
        - An access phase that begins earlier
      * - ``rst_n``
-       - The third ``pclk`` edge after the fifth ``clk`` edge
+       - The third ``pclk`` edge after the fifth ``clk`` edge, or later after a
+         transfer that the reset cut short
        - Completes at its second edge with ``apb_pslverr``, one edge later if
-         it follows another transfer at once, and has no effect
+         it follows another transfer at once, and has no effect. After a
+         transfer that the slave had started and the reset cut short, the
+         slave takes no access phase before edge ``X`` + 5 (``rst_n`` alone).
      * - ``presetn``
        - The seventh ``pclk`` edge, or, if later, the fourth ``pclk`` edge
          after edge ``C`` + ``N`` + 1 of a request that the ``clk`` side saw

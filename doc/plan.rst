@@ -547,11 +547,14 @@ Resets and crossings
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
 synchronizer in their own domain. APB transfers cross by a four-phase request
 and acknowledge with held address, data and direction. The ``clk`` side
-captures the transfer when its synchronized request rises. The ``clk``
-domain's reset state crosses into ``pclk`` by a synchronizer whose flip-flops
-are cleared by that reset, so the APB side refuses transfers while the engine
-is in reset. The outcome of each reset alone is given in the interface
-document.
+captures the transfer when its synchronized request rises. The held request
+and the held response have no reset, because either reset can come while the
+other side is taking them. The ``clk`` domain's reset state is a ready flag
+that the ``clk`` reset clears. It crosses into ``pclk`` through a two-flop
+synchronizer that only ``presetn`` clears, so no ``pclk`` flip-flop but its
+first stage samples the asynchronous edge of the ``clk`` reset. The APB side
+refuses transfers from the third ``pclk`` edge after that reset starts. The
+outcome of each reset alone is given in the interface document.
 
 Scan and test
 -------------

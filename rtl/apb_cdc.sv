@@ -50,10 +50,12 @@ module apb_cdc (
     .q     (ack_sync)
   );
 
-  // Cleared by the clk reset, so that transfers are refused from the moment that reset starts.
+  // clk_ready falls with the clk reset and reaches the pclk side through both flops, never by a reset of them,
+  // so that no pclk register samples that reset's asynchronous edge. Transfers are refused from the third
+  // pclk edge after the clk reset starts.
   sync_2ff u_ready_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (presetn),
     .d     (clk_ready),
     .q     (clk_ready_sync)
   );
@@ -148,14 +150,11 @@ module apb_cdc (
     .gclk    (response_clock)
   );
 
-  always_ff @(posedge response_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp_rdata <= '0;
-      rsp_error <= 1'b0;
-    end else begin
-      rsp_rdata <= csr_rsp_rdata;
-      rsp_error <= csr_rsp_error;
-    end
+  // No reset: rst_n must not change a response that the pclk side may be taking. They are loaded with ack and
+  // change again only at the next request's response.
+  always_ff @(posedge response_clock) begin
+    rsp_rdata <= csr_rsp_rdata;
+    rsp_error <= csr_rsp_error;
   end
 
 endmodule

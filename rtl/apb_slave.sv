@@ -20,9 +20,9 @@ module apb_slave (
   output logic [12:0] req_addr,
   output logic [31:0] req_wdata,
   input  logic        ack_sync,       // clk side ack, synchronized
-  input  logic [31:0] rsp_rdata,      // held while ack
+  input  logic [31:0] rsp_rdata,      // held from before ack rises until the next response
   input  logic        rsp_error,
-  input  logic        clk_ready_sync  // clk domain out of reset, synchronized
+  input  logic        clk_ready_sync  // clk domain out of reset, synchronized into pclk
 );
 
   typedef enum logic [1:0] {
@@ -32,18 +32,23 @@ module apb_slave (
   } state_t;
 
   state_t     state;
-  logic [1:0] settle;     // pclk cycles since reset, saturating
+  logic [1:0] settle;     // pclk cycles since a request was dropped, saturating
   logic       access;
   logic       start;
+  logic       cut;
 
   assign access = apb_psel && apb_penable && !apb_pready;
   assign start = state == IDLE && access && clk_ready_sync;
+  assign cut = state == REQUEST && !clk_ready_sync;
 
-  // SETTLING AFTER RESET
-  // A request dropped by presetn can still be taken by the clk side a few clk cycles later, and its
-  // early acknowledge needs two more pclk cycles to arrive. ack_sync is trusted only after three cycles.
+  // SETTLING AFTER A DROPPED REQUEST
+  // A request dropped by presetn, or by a clk reset that has already ended, can still be taken by the clk
+  // side a few clk cycles later, and its early acknowledge needs two more pclk cycles to arrive. ack_sync
+  // is trusted only three cycles after the drop.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
+      settle <= '0;
+    end else if (cut) begin
       settle <= '0;
     end else if (settle != 2'd3) begin
       settle <= settle + 2'd1;
@@ -81,9 +86,8 @@ module apb_slave (
         end
 
         default: begin
-          // The clk side went into reset: the request is dropped here, and a reset clk side only
-          // takes a new one after it has seen req low.
-          if (!clk_ready_sync) begin
+          // The clk side went into reset, and the request is dropped.
+          if (cut) begin
             req         <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
@@ -110,16 +114,13 @@ module apb_slave (
     .gclk    (request_clk)
   );
 
-  always_ff @(posedge request_clk or negedge presetn) begin
-    if (!presetn) begin
-      req_write <= 1'b0;
-      req_addr  <= '0;
-      req_wdata <= '0;
-    end else begin
-      req_write <= apb_pwrite;
-      req_addr  <= apb_paddr;
-      req_wdata <= apb_pwdata;
-    end
+  // No reset, because presetn must not change a request that the clk side may still capture. They change only
+  // at a start, which comes after the acknowledge of the request before, or after the settling that follows
+  // a dropped one.
+  always_ff @(posedge request_clk) begin
+    req_write <= apb_pwrite;
+    req_addr  <= apb_paddr;
+    req_wdata <= apb_pwdata;
   end
 
 endmodule

@@ -194,6 +194,7 @@ module demod_tb;
   bit          background_completed = 1'b0;
   bit          background_error = 1'b0;
   logic [31:0] background_data = '0;
+  longint      pulse_rise_ps = -1;            // rise of a forked rst_n pulse, -1 until it rises
 
   // TRANSFER TIMING
   longint      clk_origin = -1;               // first rising clk edge, in ps
@@ -1340,6 +1341,355 @@ module demod_tb;
     shadow_reset_registers();
   endtask
 
+  // RST_N AGAINST TRANSFERS
+  // rst_n falls at the given time and rises at the falling clk edge after the given number of rising ones. A
+  // time on a rising edge is moved 1 ps later, because zero-delay simulation would order the reset and the
+  // edge freely.
+  task automatic clk_pulse(input longint fall, output longint rise, input int low_edges = 2);
+    longint at = fall;
+
+    while (clk_after(at - 1, 1) == at || pclk_after(at - 1, 1) == at)
+      at++;
+    #((at - now_ps()) / 1000.0);
+    rst_n = 1'b0;
+    shadow_reset_registers();
+    wait_clk_fall(clk_after(at, low_edges) + clk_step / 2);
+    rst_n = 1'b1;
+    rise  = now_ps();
+  endtask
+
+  task automatic fork_clk_pulse(input longint fall, input int low_edges = 2);
+    pulse_rise_ps = -1;
+    fork
+      clk_pulse(fall, pulse_rise_ps, low_edges);
+    join_none
+  endtask
+
+  // The first edge at which a transfer can start after rst_n rises, and no earlier than the third pclk edge
+  // after the transfer before it completes.
+  function automatic longint clk_release_start(input longint rise, input longint done);
+    longint start = pclk_after(clk_after(rise, 5), 3);
+
+    if (pclk_after(done, 3) > start)
+      start = pclk_after(done, 3);
+    if (apb_start_ps > start)
+      start = apb_start_ps;
+    return start;
+  endfunction
+
+  function automatic longint pclk_count(input longint from, input longint at);
+    return (at - pclk_after(from, 1)) / pclk_step + 1;
+  endfunction
+
+  // A transfer whose access phase begins at the given edge, after one that the slave had started and rst_n
+  // cut short at edge X. The slave takes it at X + 5 at the earliest. If the clk side took the cut request
+  // after the reset and answered it at the given clk edge (C + N, else -1), the slave waits as after presetn,
+  // to the fourth pclk edge after C + N + 1. It refuses the transfer there if the pclk side has not yet seen
+  // rst_n rise, and starts it otherwise, with the engine clock stopped.
+  function automatic void check_after_cut(input string name, input longint access, input longint reset_edge,
+                                          input longint answer, input longint rise, input int edges,
+                                          input bit error, input longint done);
+    longint taken_at = pclk_after(reset_edge, 5);
+    bit     refused;
+    longint expected;
+
+    if (answer >= 0 && pclk_after(clk_after(answer, 1), 4) > taken_at)
+      taken_at = pclk_after(clk_after(answer, 1), 4);
+    if (access > taken_at)
+      taken_at = access;
+    refused  = taken_at < pclk_after(clk_after(rise, 5), 3);
+    expected = refused ? taken_at + pclk_step : completion_edge(clk_after(clk_after(taken_at, 2), edges));
+    if (error != refused || done != expected)
+      fail($sformatf("%s after a transfer cut short%s: %s at pclk edge X + %0d, expected %s at X + %0d", name,
+                     answer >= 0 ? string'(" and taken by the clk side") : string'(""),
+                     error ? string'("pslverr") : string'("OKAY"), (done - reset_edge) / pclk_step,
+                     refused ? string'("pslverr") : string'("OKAY"),
+                     (expected - reset_edge) / pclk_step));
+  endfunction
+
+  // Reads back a THRESH write that the slave started at the given edge and rst_n cut short, in an access
+  // phase that begins at once. A refused read is repeated once the reset has crossed. The write may or may
+  // not have taken effect, and the first read must complete at the edge that its outcome gives.
+  task automatic read_back_cut(input logic [12:0] address, input logic [31:0] value, input longint access,
+                               input longint reset_edge, inout int taken);
+    logic [31:0] data;
+    bit          error;
+    bit          refused;
+    bit          completed;
+    longint      next_access = pclk_after(now_ps(), 2);
+    longint      next_done;
+    longint      answer = -1;
+
+    apb_phases(1'b0, address, 32'h0, data, error, completed);
+    next_done = apb_done_ps;
+    refused   = error;
+    wait (pulse_rise_ps >= 0);
+    if (refused) begin
+      apb_start_ps = clk_release_start(pulse_rise_ps, next_done);
+      gate_last_ps = -1;
+      wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
+      timed_transfer(1'b0, address, 32'h0, data, error);
+    end
+
+    if (!error && data === value) begin
+      answer = clk_after(clk_after(access, 2), ANSWER_REGISTER);
+      shadow_write(address, value);
+      taken++;
+    end else if (error || data !== 32'hFFFF_FFFF)
+      fail($sformatf("write of %h to %h cut short by rst_n: read back as %h (pslverr %b), expected it or %h", value,
+                     address, data, error, 32'hFFFF_FFFF));
+    check_after_cut($sformatf("read of %h", address), next_access, reset_edge, answer, pulse_rise_ps,
+                    ANSWER_REGISTER, refused, next_done);
+  endtask
+
+  // A read of a THRESH value written just before meets rst_n at times from before its answer to after its
+  // apb_pready rises, in steps of an eighth of a pclk cycle, a sixteenth off the pclk edges. It completes
+  // normally if apb_pready rises before edge X, the third pclk edge after rst_n falls, and with apb_pslverr
+  // at X + 1 otherwise. The write of the next step is the first transfer after the reset, and it follows a
+  // cut read at once.
+  task automatic check_clk_cut_reads();
+    logic [12:0] address;
+    logic [31:0] value;
+    longint      start;
+    longint      raised;
+    longint      fall;
+    longint      rise;
+    longint      reset_edge;                    // edge X
+    int          completed_reads = 0;
+    bit          follow = 1'b0;
+
+    for (int point = 0; point < 30; point++) begin
+      address = THRESH + 13'(4 * (point % 16));
+      value   = 32'h3C00_0000 | 32'(point);
+      if (!follow)
+        wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
+      timed_write(address, value);
+
+      wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
+      start      = pclk_after(now_ps(), 2);
+      raised     = pclk_after(answer_edge(start, ANSWER_REGISTER), 3);
+      fall       = raised - 7 * pclk_step / 2 + pclk_step / 16 + longint'(point) * pclk_step / 8;
+      reset_edge = pclk_after(fall, 3);
+      background_done = 1'b0;
+      fork
+        begin
+          apb_phases(1'b0, address, 32'h0, background_data, background_error, background_completed);
+          background_done = 1'b1;
+        end
+      join_none
+      clk_pulse(fall, rise);
+      wait (background_done);
+
+      if (raised < reset_edge) begin
+        completed_reads++;
+        if (background_error || background_data !== value || apb_done_ps != raised + pclk_step)
+          fail($sformatf("read of %h, rst_n %0d ps before apb_pready: %h pslverr %b at pclk edge %0d after rst_n, %s",
+                         address, raised - fall, background_data, background_error, pclk_count(fall, apb_done_ps),
+                         $sformatf("expected %h OKAY at edge %0d", value, pclk_count(fall, raised + pclk_step))));
+      end else if (!background_error || apb_done_ps != reset_edge + pclk_step)
+        fail($sformatf("read of %h, rst_n %0d ps before apb_pready due: pslverr %b at pclk edge %0d after rst_n, %s",
+                       address, raised - fall, background_error, pclk_count(fall, apb_done_ps),
+                       "expected apb_pslverr at edge 4"));
+
+      // The clk side took the read before the reset, so the slave waits for edge X + 5 alone.
+      follow       = raised >= reset_edge;
+      apb_start_ps = clk_release_start(rise, apb_done_ps);
+      if (follow && pclk_after(reset_edge, 5) > apb_start_ps)
+        apb_start_ps = pclk_after(reset_edge, 5);
+      gate_last_ps = -1;
+    end
+    $display("reads against rst_n: %0d completed before edge X, %0d cut short", completed_reads, 30 - completed_reads);
+  endtask
+
+  // A THRESH write whose access phase begins at the first, second or third pclk edge after rst_n falls. At the
+  // first two the slave starts it before it sees the reset, so it is cut short at edge X + 1, and a read that
+  // follows at once checks it. At the third, edge X, it is refused and has no effect. rst_n is low for one to
+  // two clk cycles, so that the clk side may take the write after the reset, and in the last 8 steps for five
+  // pclk cycles, so that the read is refused at edge X + 5.
+  task automatic check_clk_cut_writes();
+    logic [12:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    longint      access;
+    longint      fall;
+    longint      reset_edge;                    // edge X
+    int          cut = 0;
+    int          taken = 0;
+
+    for (int point = 0; point < 32; point++) begin
+      address = THRESH + 13'(4 * (point % 16));
+      value   = 32'h6900_0000 | 32'(point);
+      access  = pclk_after(now_ps() > apb_start_ps ? now_ps() : apb_start_ps, 4);
+      if (point < 24)
+        fall = access - 3 * pclk_step + pclk_step / 16 + longint'(point) * pclk_step / 8;
+      else
+        fall = access - 2 * pclk_step + pclk_step / 16 + (longint'(point) - 24) * pclk_step / 4;
+      reset_edge = pclk_after(fall, 3);
+      fork_clk_pulse(fall, point < 24 ? 2 : 15);
+      wait_pclk_fall(access - pclk_step - pclk_step / 2);
+      apb_phases(1'b1, address, value, data, error, completed);
+      if (!error || apb_done_ps != reset_edge + pclk_step)
+        fail($sformatf("write to %h, access phase from pclk edge %0d after rst_n: pslverr %b at edge %0d, %s",
+                       address, pclk_count(fall, access), error, pclk_count(fall, apb_done_ps),
+                       "expected apb_pslverr at edge 4"));
+
+      if (access < reset_edge) begin
+        cut++;
+        read_back_cut(address, value, access, reset_edge, taken);
+        continue;
+      end
+
+      // READ BACK FIRST
+      wait (pulse_rise_ps >= 0);
+      apb_start_ps = clk_release_start(pulse_rise_ps, apb_done_ps);
+      gate_last_ps = -1;
+      wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
+      timed_transfer(1'b0, address, 32'h0, data, error);
+      if (error || data !== 32'hFFFF_FFFF)
+        fail($sformatf("write to %h, rst_n %0d ps before its access phase at pclk edge %0d: %s %h (pslverr %b)",
+                       address, access - fall, pclk_count(fall, access), "first read after the reset gave", data,
+                       error));
+    end
+    $display("writes against rst_n: %0d started and cut short, %0d of them took effect", cut, taken);
+  endtask
+
+  // A THRESH write that follows at once a register write which completes just before edge X, so that its
+  // access phase waits while the slave drains. Edge X moves in quarter pclk cycles from the edge after the
+  // earlier write completes to the edge after the slave would start the later one. The later write completes
+  // with apb_pslverr by edge X + 2 if the slave had not started it, and at X + 1 if it had.
+  task automatic check_clk_cut_waiting();
+    logic [12:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    longint      done;                          // the earlier write completes
+    longint      start;                         // the slave could start the later one
+    longint      access;
+    longint      fall;
+    longint      reset_edge;                    // edge X
+    longint      latest;
+    int          taken = 0;
+    int          started = 0;
+
+    for (int point = 0; point < 16; point++) begin
+      address = THRESH + 13'(4 * ((point + 1) % 16));
+      value   = 32'h7200_0000 | 32'(point);
+      wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
+      start      = pclk_after(now_ps(), 2) > apb_start_ps ? pclk_after(now_ps(), 2) : apb_start_ps;
+      done       = completion_edge(answer_edge(start, ANSWER_REGISTER));
+      start      = pclk_after(clk_after(done - pclk_step, 3), 4);
+      fall       = done - 2 * pclk_step + pclk_step / 8 + longint'(point) * pclk_step / 4;
+      reset_edge = pclk_after(fall, 3);
+      fork_clk_pulse(fall);
+      timed_transfer(1'b1, THRESH + 13'(4 * (point % 16)), 32'h7100_0000 | 32'(point), data, error);
+      if (error)
+        fail($sformatf("write to %h refused, its apb_pready rose before edge X", THRESH + 13'(4 * (point % 16))));
+
+      access = pclk_after(now_ps(), 2);
+      if (start < access)
+        start = access;
+      latest = reset_edge + (start < reset_edge ? 1 : 2) * pclk_step;
+      apb_phases(1'b1, address, value, data, error, completed);
+      if (!error || apb_done_ps <= reset_edge || apb_done_ps > latest)
+        fail($sformatf("write to %h waiting from pclk edge X - %0d: pslverr %b at X + %0d, expected pslverr %s",
+                       address, (reset_edge - access) / pclk_step, error, (apb_done_ps - reset_edge) / pclk_step,
+                       start < reset_edge ? string'("at X + 1") : string'("by X + 2")));
+
+      if (start < reset_edge) begin
+        started++;
+        read_back_cut(address, value, start, reset_edge, taken);
+        continue;
+      end
+
+      // READ BACK FIRST
+      wait (pulse_rise_ps >= 0);
+      apb_start_ps = clk_release_start(pulse_rise_ps, apb_done_ps);
+      gate_last_ps = -1;
+      wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
+      timed_transfer(1'b0, address, 32'h0, data, error);
+      if (error || (data !== 32'hFFFF_FFFF && data !== value))
+        fail($sformatf("write of %h to %h refused by rst_n: read back as %h (pslverr %b), expected it or %h", value,
+                       address, data, error, 32'hFFFF_FFFF));
+      else
+        shadow_write(address, data);
+    end
+    $display("waiting writes against rst_n: %0d started and cut short, %0d of them took effect", started, taken);
+  endtask
+
+  // LATE ANSWER TO A CUT TRANSFER
+  // A table write whose access phase begins at the first or second pclk edge after rst_n falls for about one
+  // or two clk cycles. The slave starts it before it sees the reset, and the clk side can leave the reset in
+  // time to take it, and answer after the slave has cut it short. A THRESH read follows at once. It must wait
+  // for that answer and then return the register's reset value, not the write's late response. rst_n falls in
+  // steps of a sixteenth of a pclk cycle across two cycles.
+  task automatic check_clk_cut_late_answer();
+    logic [12:0] word;
+    logic [12:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit          error;
+    bit          read_error;
+    bit          completed;
+    longint      access;
+    longint      read_access;
+    longint      read_done;
+    longint      fall;
+    longint      reset_edge;                    // edge X
+    longint      answer;
+    int          taken = 0;
+
+    for (int point = 0; point < 32; point++) begin
+      word      = point % 2 == 0 ? TONE + 13'(1024 * (point / 2 % 4) + 4 * (160 + point))
+                                 : BASELINE + 13'(4 * (96 + point));
+      address   = THRESH + 13'(4 * (point % 16));
+      old_value = 32'h0122_0000 | 32'(point);
+      new_value = 32'h02DD_0100 | 32'(point);
+      wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
+      timed_write(word, old_value);
+
+      access     = pclk_after(now_ps() > apb_start_ps ? now_ps() : apb_start_ps, 4);
+      fall       = access - 2 * pclk_step + pclk_step / 32 + longint'(point) * pclk_step / 16;
+      reset_edge = pclk_after(fall, 3);
+      fork_clk_pulse(fall, 1 + point % 2);
+      wait_pclk_fall(access - pclk_step - pclk_step / 2);
+      apb_phases(1'b1, word, new_value, data, error, completed);
+      if (!error || apb_done_ps != reset_edge + pclk_step)
+        fail($sformatf("write to %h, access phase from pclk edge X - %0d: pslverr %b at X + %0d, %s", word,
+                       (reset_edge - access) / pclk_step, error, (apb_done_ps - reset_edge) / pclk_step,
+                       "expected apb_pslverr at X + 1"));
+
+      // REGISTER READ AT ONCE
+      read_access = pclk_after(now_ps(), 2);
+      apb_phases(1'b0, address, 32'h0, read_data, read_error, completed);
+      read_done = apb_done_ps;
+      wait (pulse_rise_ps >= 0);
+      if (!read_error && read_data !== 32'hFFFF_FFFF)
+        fail($sformatf("read of %h after a cut write to %h gave %h, expected %h", address, word, read_data,
+                       32'hFFFF_FFFF));
+
+      // TABLE WORD OLD OR NEW
+      apb_start_ps = clk_release_start(pulse_rise_ps, read_done);
+      wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
+      timed_transfer(1'b0, word, 32'h0, data, error);
+      answer = -1;
+      if (!error && data === new_value) begin
+        answer = clk_after(clk_after(access, 2), ANSWER_MEMORY);
+        taken++;
+      end else if (error || data !== old_value)
+        fail($sformatf("write of %h to %h cut short by rst_n: read back as %h (pslverr %b), expected it or %h",
+                       new_value, word, data, error, old_value));
+      shadow_write(word, answer >= 0 ? new_value : old_value);
+      check_after_cut($sformatf("read of %h", address), read_access, reset_edge, answer, pulse_rise_ps,
+                      ANSWER_REGISTER, read_error, read_done);
+    end
+    $display("table writes cut by rst_n: %0d taken by the clk side, %0d not", taken, 32 - taken);
+  endtask
+
   // RELEASE OF PRESETN
   // An access phase that begins before the slave can start it waits, so accesses two cycles early, one
   // cycle early and in time all start at the same pclk edge. A table read in time shows the root gate
@@ -1383,6 +1733,64 @@ module demod_tb;
     wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
     timed_read(IRQ_ENABLE, 32'h3E);
     irq_write(IRQ_ENABLE, 32'h0, 1'b0);
+  endtask
+
+  // PRESETN AFTER EDGE C
+  // presetn falls after edge C of a THRESH write, before or after the clk side takes it, and stays low for two
+  // to three pclk cycles. The write must land once, and the first transfer after presetn, a read of the same
+  // word, must start at the edge of the presetn row and return it.
+  task automatic presetn_after_seen(input int first_tone, input bit irq_held);
+    longint      delays [4] = '{7, 3500, 6900, 10400};   // ps after edge C
+    logic [12:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          error;
+    longint      start;
+    longint      answer;
+    longint      fall;
+
+    for (int index = 0; index < 4; index++) begin
+      address = THRESH + 13'(4 * (first_tone + index));
+      value   = 32'hA500_0000 | 32'(first_tone + index) << 8 | 32'(index);
+      repeat (2) @(negedge pclk);
+      wait_pclk_fall(apb_start_ps - pclk_step - pclk_step / 2);
+      start  = pclk_after(now_ps(), 2);
+      answer = answer_edge(start, ANSWER_REGISTER);
+      fall   = clk_after(start, 2) + delays[index];
+
+      background_done = 1'b0;
+      fork
+        begin
+          apb_phases(1'b1, address, value, background_data, background_error, background_completed);
+          background_done = 1'b1;
+        end
+      join_none
+      #((fall - now_ps()) / 1000.0);
+      apb_abort = 1'b1;
+      apb_bus_idle();
+      irq_before_presetn = irq;
+      presetn            = 1'b0;
+      presetn_fall_ps    = now_ps();
+      repeat (3) @(negedge pclk);
+      wait (background_done);
+      if (background_completed)
+        fail($sformatf("write to %h completed before presetn", address));
+      apb_abort       = 1'b0;
+      presetn         = 1'b1;
+      presetn_rise_ps = now_ps();
+      shadow_write(address, value);
+
+      // FIRST TRANSFER READS BACK
+      apb_start_ps = pclk_after(presetn_rise_ps, 7);
+      if (pclk_after(clk_after(answer, 1), 4) > apb_start_ps)
+        apb_start_ps = pclk_after(clk_after(answer, 1), 4);
+      timed_transfer(1'b0, address, 32'h0, data, error);
+      if (error || data !== value)
+        fail($sformatf("write to %h cut by presetn %0d ps after edge C: first read after it gave %h (pslverr %b), %s",
+                       address, delays[index], data, error, $sformatf("expected %h", value)));
+      if (irq_held)
+        check_presetn_irq();
+    end
   endtask
 
   // A beat that starts no frame, taken at the given rising clk edge.
@@ -2097,6 +2505,10 @@ module demod_tb;
     int          changes;
 
     check_clk_release();
+    check_clk_cut_reads();
+    check_clk_cut_writes();
+    check_clk_cut_waiting();
+    check_clk_cut_late_answer();
     check_info();
     apply_setup(1'b0);
     ready_mode = READY_GENTLE;
@@ -2242,6 +2654,7 @@ module demod_tb;
     int          attempts;
 
     check_pclk_release();
+    presetn_after_seen(4, 1'b0);
     check_info();
     apply_setup(1'b0);
     ready_mode = READY_GENTLE;
@@ -2276,6 +2689,17 @@ module demod_tb;
     check_register(THRESH + 13'd60, threshold ^ 32'h00FF_00FF);
     write_register(THRESH + 13'd60, threshold);
     check_register(cut_word, shadow_of(cut_word));
+
+    // PRESETN AFTER EDGE C, FRAME RUNNING
+    engine_running = 1'b1;
+    presetn_after_seen(8, 1'b1);
+    engine_running = 1'b0;
+    if (expected_window >= window_count)
+      fail("the frame ended before the last write cut by presetn after edge C");
+
+    // THRESHOLDS AFTER THE CUTS
+    for (int tone = 0; tone < 16; tone++)
+      check_register(THRESH + 13'(4 * tone), shadow_of(THRESH + 13'(4 * tone)));
 
     // BASELINE WRITE STILL OPEN
     // A baseline write whose edge C comes ten cycles before a receiver's first result beat waits while the
