@@ -85,12 +85,6 @@ modes = ["func"]
 reason = "the pclk domain reset is asserted at once and released through two pclk flops"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_rst_sync_clk.held"]
-modes = ["func"]
-reason = "the synchronized clk reset clears the pclk synchronizer that tells the APB side the engine is out of reset"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_slave.req", "u_apb_cdc.ack", "u_apb_cdc.clk_ready"]
 reason = "four-phase request and acknowledge, and the clk domain's reset state, each through two flops"
@@ -103,12 +97,14 @@ reason = "the interrupt flag crosses into pclk through two flops"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.req_write", "u_apb_slave.req_addr", "u_apb_slave.req_wdata"]
-reason = "held from before the request rises until its acknowledge, and captured once the synchronized request is seen"
+to = ["u_apb_cdc.csr_req_write", "u_apb_cdc.csr_req_addr", "u_apb_cdc.csr_req_wdata"]
+reason = "loaded only when a request starts and never reset, so they hold from before the request rises until the next request; captured once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_cdc.rsp_rdata", "u_apb_cdc.rsp_error"]
-reason = "held while the acknowledge is high, and taken once the synchronized acknowledge is seen"
+to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "loaded with the acknowledge and never reset, so they hold until the next request's response; taken once the synchronized acknowledge is seen"
 
 # PLANTED FAULTS
 # Each patch makes the flow write one damaged file, the final netlist or the placed database, and the command
