@@ -266,6 +266,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {[regexp $synchronizer_first_stage [plain_name [lindex $members end]]]} {
         lappend faults "chain $chain ends on the synchronizer stage [[lindex $members end] getName]"
     }
+    if {[regexp $reset_free_register [plain_name [lindex $members end]]]} {
+        lappend faults "chain $chain ends on the flop without reset [[lindex $members end] getName]"
+    }
     puts [format "chain %d %-5s %5d flops" $chain $clocks [llength $members]]
     incr stitched [llength $members]
 }

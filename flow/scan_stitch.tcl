@@ -102,12 +102,14 @@ foreach clock $domains {
         incr position
         set members [lrange $ordered $first $last]
 
-        # A chain must not end on a synchronizer's first stage, so the nearest other flop takes the end.
+        # A chain must not end on a synchronizer's first stage, nor on a flop without reset, whose unknown
+        # state would show on scan_out in functional use. The nearest other flop takes the end.
         for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-            if {![regexp $synchronizer_first_stage [plain_name [lindex $members $index]]]} break
+            set name [plain_name [lindex $members $index]]
+            if {![regexp $synchronizer_first_stage $name] && ![regexp $reset_free_register $name]} break
         }
         if {$index < 0} {
-            error "chain $chain holds only synchronizer stages"
+            error "chain $chain holds only synchronizer stages and flops without reset"
         }
         set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 

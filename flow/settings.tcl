@@ -177,3 +177,4 @@ set scan_chain_count 8
 set scan_band_height 18.9               ;# um, five rows of flops taken in one sweep
 set scan_chain_clocks {clk clk clk clk clk clk clk pclk}   ;# chain 7 on pclk, as the SDC says
 set synchronizer_first_stage {[./]meta(\$|$)}              ;# first flop of every synchronizer wrapper
+set reset_free_register {\$_DFFE?_[PN]+_$}                 ;# synthesized name of a flop without reset
