@@ -560,8 +560,9 @@ Scan and test
 -------------
 
 Full scan in eight chains, each within one clock domain, so no lockup latch is
-needed. The chains are stitched by location after global placement and no chain
-ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset
+needed. The chains are stitched by location after global placement, and no chain
+ends on a synchronizer's first stage or on a flip-flop without reset, whose
+unknown state would show on ``scan_out`` after reset. ``scan_mode`` bypasses the reset
 synchronizers, opens every clock gate through its test enable and holds the
 SRAMs disabled. The ``shift`` mode runs both clocks at 25 MHz with ``scan_en``
 held at 1.

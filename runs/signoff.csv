@@ -1,18 +1,18 @@
 name,figure,value
 demod,bench_vector_cycles,108
-demod,cell_area_um2,943858
+demod,cell_area_um2,943047
 demod,core_area_um2,3.05937e+06
 demod,die_area_um2,3.13787e+06
-demod,excepted_endpoints,16662
+demod,excepted_endpoints,16500
 demod,exceptions,16
-demod,hold_slack_ns,0.10369
+demod,hold_slack_ns,0.106462
 demod,max_delays_ns,6.944
 demod,period_ns,6.944
-demod,power_mw,11.0658
-demod,setup_slack_ns,0.581276
-demod,synth_cells,41551
-demod,timed_endpoints,49848
-demod,wire_length_um,4.3851e+06
+demod,power_mw,11.343
+demod,setup_slack_ns,0.557206
+demod,synth_cells,41702
+demod,timed_endpoints,49694
+demod,wire_length_um,4.1685e+06
 demod-irq,bench_vector_cycles,108
 demod-irq,cell_area_um2,935318
 demod-irq,core_area_um2,3.05937e+06
