@@ -508,3 +508,41 @@ clocks before the tree).
      -
      - 0
      - 943,858
+   * - 22_apb_crossing, first repair without the settling
+     - working tree (before 44b9458)
+     - routed repair; sign-off layout, timing, power and crossing checks
+     - +0.528
+     - 0
+     - +0.105
+     -
+     -
+     - 961,190
+   * - 22_apb_crossing, final RTL, chains stitched by place alone
+     - 6746408
+     - whole sign-off with --record; the four-state run failed on
+       ``scan_out[7]``
+     - +0.574
+     - 0
+     - +0.108
+     -
+     - 0
+     - 956,768
+   * - 22_apb_crossing, sign-off of the candidate with --record
+     - da0138a, working tree
+     - whole sign-off; rebuilt failed only on the views, renewed in 27be96e
+     - +0.557
+     - 0
+     - +0.106
+     -
+     - 0
+     - 943,047
+   * - 22_apb_crossing, release run
+     - 27be96e (tag v2.2)
+     - make signoff, clean checkout, release bars; SIGNOFF PASS, own checks
+       passed
+     - +0.557
+     - 0
+     - +0.106
+     -
+     - 0
+     - 943,047
