@@ -232,10 +232,15 @@ working checkout instead, where it passes. The kit's extra DRC rules were
 started by hand, with a copy of the configuration that sets ``[decks]
 extra_rules = true``, in ``signoff run`` with ``--only drc`` and ``-j 2``, on
 the GDS written from the same DEF in the working tree; it differs from the
-release run's GDS only in the time stamps of its records. The run had
-not finished when this record was written.
+release run's GDS only in the time stamps of its records (MD5 sum
+30fe61d51e92527660b70b38d75b4b2a): 862 rules, 0 markers, with the GDS holding
+every shape and cell of the database, in 80 minutes on one core.
 
-Not run for this release: ``make power-split``, ``make clock-levels``, ``make
-sram-paths``, ``make bench-bins`` and the bench in four states. The bench's
-new checks ran at 24 bins in ``make bench`` and in the sign-off's bench check,
-and at 30 bins in ``make bench30``.
+After the release run, ``make bench_four_state`` (all 15 runs in four
+states) and ``make bench-bins`` passed on the working tree at 13778a1, whose
+RTL and bench are those of ``v2.2``. At 24 to 30 bins every sustained run
+passed, the workload and both worst schedules at 141 cycles a vector or less.
+Not run for this release: ``make power-split``, ``make clock-levels`` and
+``make sram-paths``.
+The bench's new checks ran at 24 bins in ``make bench``, in four states and in
+the sign-off's bench check, and at 30 bins in ``make bench30``.
