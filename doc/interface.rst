@@ -464,10 +464,10 @@ other work (see Engine clock in idle). While a frame runs, a baseline access
 also waits while a close reads the baselines of one receiver's drive bins, for
 at most 16 ``clk`` cycles, so ``N`` is at most 23. With ``pclk`` at a third of
 the ``clk`` frequency and the engine clock stopped, a register transfer has
-five wait states and a table or baseline transfer seven. The next transfer,
-refused or not, starts three ``pclk`` cycles after the previous one completes
-at the earliest, so an access phase that follows at once gets one more wait
-state.
+five wait states and a table or baseline transfer seven. Outside a ``clk``
+reset, the next transfer starts three ``pclk`` cycles after the previous one
+completes at the earliest, so an access phase that follows at once gets one
+more wait state.
 
 Register map
 ------------
@@ -654,10 +654,11 @@ Where requests meet
        returns the next table as it stands.
    * - A ``CTRL``, ``CONFIG``, ``SCHED``, ``FREQ`` or tone-table write and a
        frame's first beat taken at edge ``B``
-     - A write answered at edge ``B`` + 1 or earlier (``B`` + 5 for a tone
-       table) comes first: it takes effect, the frame uses it, and
-       ``CTRL.ENABLE`` as written decides whether the beat starts a frame. A
-       later one comes after it, and a locked write is then refused.
+     - A write whose request the ``clk`` side sees at edge ``C`` comes first
+       if ``C`` + ``N`` is ``B`` + 1 or earlier, with ``N`` of a register
+       access (Transfer timing): it takes effect, the frame uses it, and
+       ``CTRL.ENABLE`` as written decides whether the beat starts a frame.
+       Otherwise it comes after, and a locked write is refused.
    * - A ``THRESH`` write during a hop step
      - The order is free for that tone.
    * - A full result FIFO
@@ -675,22 +676,24 @@ Resets
 Each domain has its own reset. A reset of one domain alone does the following.
 
 ``rst_n`` alone, in mid-traffic
-  The engine, the result FIFO, the hop state and every register return to
-  their reset values, and a frame in progress is dropped. ``STATUS`` and
+  The engine, the result FIFO, the hop state and every register return to their
+  reset values, and a frame in progress is dropped. ``STATUS`` and
   ``IRQ_ENABLE`` read 0, so ``irq`` falls at the second ``pclk`` edge after
-  ``rst_n`` falls and stays low until a bit is enabled and set again. A packet in progress
-  on the stream is not closed. The tone tables and baselines keep their
-  contents. The ``pclk`` side sees the reset through two flip-flops, from the
-  third ``pclk`` edge after ``rst_n`` falls (edge ``X``). A transfer whose
-  access phase began before edge ``X`` is cut short if its ``apb_pready`` has
-  not risen before that edge. It completes with ``apb_pslverr`` by edge ``X``
-  + 2, at ``X`` + 1 if the slave had started it, and may or may not have taken
-  effect. After a transfer that the slave had started, the slave takes the
-  next access phase at edge ``X`` + 5 at the earliest, and, if the ``clk``
-  side took the request once its reset had ended, only after the ``clk`` side
-  has finished it, as after ``presetn``. From edge ``X``, and
-  until the ``pclk`` side has seen the reset end, every other APB transfer
-  completes with ``apb_pslverr`` and has no effect.
+  ``rst_n`` falls and stays low until a bit is enabled and set again. A packet
+  in progress on the stream is not closed. The tone tables and baselines keep
+  their contents. The ``pclk`` side sees the reset through two flip-flops, from
+  the third ``pclk`` edge after ``rst_n`` falls (edge ``X``). A pulse whose
+  fifth ``clk`` edge after the rise comes before the first ``pclk`` edge after
+  the fall can go unseen by the ``pclk`` side, and transfers then complete
+  normally. A transfer whose access phase began before edge ``X`` is cut short
+  if its ``apb_pready`` has not risen before that edge. It completes with
+  ``apb_pslverr`` by edge ``X`` + 2, at ``X`` + 1 if the slave had started it,
+  and may or may not have taken effect. After a transfer that the slave had
+  started, the slave takes the next access phase at edge ``X`` + 5 at the
+  earliest, and, if the ``clk`` side took the request once its reset had ended,
+  only after the ``clk`` side has finished it, as after ``presetn``. From edge
+  ``X``, and until the ``pclk`` side has seen the reset end, every other APB
+  transfer completes with ``apb_pslverr`` and has no effect.
 
 ``presetn`` alone, in mid-traffic
   A running frame, the stream and the hop step are not disturbed. ``irq`` is
@@ -721,11 +724,13 @@ First access after a reset
        - An access phase that begins earlier
      * - ``rst_n``
        - The third ``pclk`` edge after the fifth ``clk`` edge, or later after a
-         transfer that the reset cut short
-       - Completes at its second edge with ``apb_pslverr``, one edge later if
-         it follows another transfer at once, and has no effect. After a
-         transfer that the slave had started and the reset cut short, the
-         slave takes no access phase before edge ``X`` + 5 (``rst_n`` alone).
+         transfer that the reset cut short. A pulse that the ``pclk`` side
+         does not see (``rst_n`` alone) delays no transfer.
+       - Completes with ``apb_pslverr`` and has no effect, at its second edge,
+         or at its second or third if it follows at once a transfer that the
+         ``clk`` side answered. After a transfer that the slave had started
+         and the reset cut short, the slave takes no access phase before edge
+         ``X`` + 5 (``rst_n`` alone).
      * - ``presetn``
        - The seventh ``pclk`` edge, or, if later, the fourth ``pclk`` edge
          after edge ``C`` + ``N`` + 1 of a request that the ``clk`` side saw

@@ -553,8 +553,9 @@ other side is taking them. The ``clk`` domain's reset state is a ready flag
 that the ``clk`` reset clears. It crosses into ``pclk`` through a two-flop
 synchronizer that only ``presetn`` clears, so no ``pclk`` flip-flop but its
 first stage samples the asynchronous edge of the ``clk`` reset. The APB side
-refuses transfers from the third ``pclk`` edge after that reset starts. The
-outcome of each reset alone is given in the interface document.
+refuses transfers from the third ``pclk`` edge after that reset starts, unless
+the pulse is over before the ``pclk`` side samples the flag. The outcome of
+each reset alone is given in the interface document.
 
 Scan and test
 -------------
