@@ -659,6 +659,11 @@ Where requests meet
        access (Transfer timing): it takes effect, the frame uses it, and
        ``CTRL.ENABLE`` as written decides whether the beat starts a frame.
        Otherwise it comes after, and a locked write is refused.
+   * - A ``CONFIG``, ``SCHED``, ``FREQ`` or tone-table write, or a tone-table
+       read, and the end of a hop step at edge ``F``
+     - Refused if the ``clk`` side sees its request at an edge ``C`` with
+       ``C`` + ``N`` at ``F`` + 1 or earlier, with ``N`` of a register access
+       (Transfer timing); taken otherwise.
    * - A ``THRESH`` write during a hop step
      - The order is free for that tone.
    * - A full result FIFO
